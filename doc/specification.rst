@@ -1,0 +1,525 @@
+===============================
+Stub Compressor (stubcomp)
+===============================
+
+1 Design
+========
+
+The stub compressor takes up to eight stubs per 120 MHz cycle from the
+module's eight readout chips, corrects and re-quantizes each one through its
+lane's window table, codes it as a variable-length word and packs the words of
+eight bunch crossings into one 384-bit frame. A frame leaves as 24 words of
+16 bits to the link serializer. When a frame has no room for a word, the stub
+is dropped and counted, and among the words that compete for the last room the
+largest bends are dropped first.
+
+The block is one flat level, ``stubcomp``, in IHP SG13G2 with eight
+RM_IHPSG13_1P_512x16_c2_bm_bist SRAMs. The ports and registers are specified
+in the interface document (``doc/interface.rst``). This document gives the
+plan: clocking, the pipeline and its loops, the formats, the floorplan and the
+sizing.
+
+The units are listed below with their instance names.
+
+=====================  =========  ==================================================
+Unit                   Instances  Contents
+=====================  =========  ==================================================
+u_lane[0..7]           8          input register, SRAM wrapper, SRAM output
+                                  register, re-quantizer, clock gate
+u_encoder[0..7]        8          table lookup, escape with adaptive suffix,
+                                  word assembly
+u_code_tables          1          NUM_TABLES x 33 entries of 16 bits in flops,
+                                  write decode, table select
+u_budget               1          length sums, frame fill, table choice
+u_sequencer            1          crossing phase, strobe check, frame count
+u_compactor            1          bend ranking, drop decision, merge tree
+u_frame_store          1          two banks of 384 bits, aligned write, drain
+u_reg_port             1          reg_clk registers, handshake, synchronizers
+u_reg_file             1          configuration, status, counters, table access
+=====================  =========  ==================================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The core clock ``clk`` runs at 120 MHz (8.333 ns). A bunch crossing is three
+``clk`` cycles and is marked by ``stub_strobe`` in its first cycle. The
+40 MHz crossing clock itself never enters the block. ``reg_clk`` runs at
+10 MHz and is asynchronous to ``clk``. All logic is clocked on the rising
+edge.
+
+Each lane has one clock gate (sg13g2_slgcp_1 behind a wrapper). It drives the
+lane's registers and its SRAM clock. The gate is open while the lane is
+enabled and the block is enabled or still running a frame, while a stub is in
+flight in the lane, and during a table access to the lane. Its test enable is
+``scan_en``.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Each is
+synchronized in its own domain by two flops. The table below gives where each
+synchronized reset acts and how its assertion is timed.
+
+======================  ==========  ==========================  ===================================
+Reset                   Domain      Assertion                   Resets
+======================  ==========  ==========================  ===================================
+rst_n, core             clk         at the second clk edge      configuration, code tables,
+                                    after rst_n falls           counters, sequencer, lanes,
+                                                                pipeline, frame store, outputs
+reg_rst_n, port         reg_clk     at once (asynchronous)      reg_clk input and output registers
+reg_rst_n, core side    clk         at the second clk edge      request synchronizer, access
+                                    after reg_rst_n falls       state, acknowledge level, read
+                                                                data held for the port
+======================  ==========  ==========================  ===================================
+
+Every release is synchronous, at the second rising edge of the domain's clock
+after the reset input rises. A reset pulse must last at least three cycles of
+the clock of each domain that it resets (three ``clk`` cycles for ``rst_n``,
+three ``reg_clk`` cycles for ``reg_rst_n``), and ``clk`` must run while
+``rst_n`` or ``reg_rst_n`` is low.
+
+The core resets are asserted synchronously to ``clk`` so that no register of
+the core changes between clock edges. A configuration write, a lane enable, a
+clock gate enable or an SRAM input therefore changes only at a ``clk`` edge,
+and a write is done to all bits of a register or to none. The registers that
+drive the SRAM's A_MEN, A_WEN, A_REN, A_ADDR and A_DIN pins have no reset at
+all; their enables are cleared synchronously by the core reset.
+
+In ``test_mode`` every synchronizer is bypassed and the reset inputs act
+directly, so that the tester controls reset.
+
+2.3 A reset of one domain alone
+-------------------------------
+
+Either reset can be asserted at any time while the other domain runs.
+
+While the core is in reset, stubs are ignored, ``frame_valid`` and
+``frame_start`` are low, and the core starts no register access. A request
+that waits for the core is served once after the release. The handshake
+state belongs to the port reset, so a request already acknowledged in the
+core is not served again. An access that is under way when the core reset
+asserts is completed and acknowledged. A write in it takes effect in all
+bits or none, and a register that the reset clears keeps its reset value. A
+read returns the value sampled at its access cycle. The SRAMs are not reset,
+so the window tables survive a core reset.
+
+While the port is in reset, ``reg_ack`` is low, no request reaches the core
+and nothing in the core changes because of the port. A request that is still
+held when the port reset ends is served after it. The core's configuration,
+tables, counters and frames are not touched by ``reg_rst_n``.
+
+2.4 Modes
+---------
+
+=======  ==========================  =========================  ===========================
+Mode     Clocks                      Static inputs              Port timing
+=======  ==========================  =========================  ===========================
+func     clk 8.333 ns,               scan_en = 0,               stubs 3.75 ns, frames 2.9 ns,
+         reg_clk 100 ns              test_mode = 0              register port 50 ns
+shift    clk and reg_clk 40 ns       scan_en = 1,               tester's own delays on the
+                                     test_mode = 1              data ports, scan ports timed
+=======  ==========================  =========================  ===========================
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. In
+``shift`` the register port is idle and the tester does not sample it, so the
+50 ns budgets bind ``func`` only.
+
+3 Data path
+===========
+
+3.1 Stub word and window table
+------------------------------
+
+A stub channel word holds the fields below.
+
+======  =====================================================
+Bits    Field
+======  =====================================================
+15      valid
+14:7    half-strip position, unsigned
+6:3     raw bend in half-strips, two's complement (-8 to 7)
+2:0     cluster width
+======  =====================================================
+
+Each lane's SRAM holds 512 window entries, addressed by position zone
+(position bits 7:2) and cluster width as ``{zone, width}``. An entry holds
+the fields below. Each byte has even parity, so bits 15:8 and bits 7:0 each
+contain an even number of ones.
+
+======  ===================================================================
+Bits    Field
+======  ===================================================================
+15      parity of byte 1
+14:10   bend offset, two's complement (-16 to 15)
+9:8     position step (0 to 2; 3 acts as 2)
+7       parity of byte 0
+6:2     bend window (0 to 31)
+1:0     bend step (0 to 3)
+======  ===================================================================
+
+3.2 Re-quantization
+-------------------
+
+The re-quantizer computes, for a stub with position ``p``, raw bend ``b``
+and an entry with offset ``o``, window ``w``, bend step ``sb`` and position
+step ``sp``:
+
+* the corrected bend ``d = b - o`` (-23 to 24),
+* the magnitude ``m = |d| >> sb`` (0 to 24) and the sign ``s``, which is 1
+  when ``d`` is negative and ``m`` is not 0,
+* the quantized position ``p >> sp`` sent in ``8 - sp`` bits,
+* the symbol, which is the re-quantized bend ``q = s ? -m : m`` taken as a
+  5-bit two's-complement table index,
+* in-window, true when ``m <= w`` and ``m <= 15``.
+
+A stub whose entry fails either parity check is dropped at this stage. It
+counts as taken and as dropped, and in the parity error counter.
+
+3.3 Code tables
+---------------
+
+There are NUM_TABLES code tables (2 to 8, set to 4 by default, section 8).
+Each holds 32 symbol entries, indexed by the symbol, and one escape
+codeword. An entry holds a code value in bits 11:0, right-aligned, and its
+length in bits 15:12. Lengths 1 to 12 are valid. A symbol entry of length 0
+(or a reserved length of 13 to 15) marks a symbol that is always escaped.
+The escape codeword has the same format; a reserved length is sent as 12
+bits. The codes of a table together with its escape codeword must form a
+prefix-free set; a table whose escape codeword has length 0 must have every
+symbol entry at length 0. After a core reset every entry is 0, so every
+symbol is escaped with an empty escape codeword.
+
+3.4 Word format
+---------------
+
+A word is sent most significant bit first and consists of the fields below,
+in this order.
+
+===============  ==============  ==============================================
+Field            Bits            Content
+===============  ==============  ==============================================
+lane             3               lane number
+width            3               cluster width
+position         8 - sp          quantized position, most significant bit first,
+                                 so the zone (6 bits) always comes first
+bend code        1 to 12         the symbol's code, when the stub is in-window
+                                 and its entry has a valid length
+or escape        0 to 12         the table's escape codeword
+                 1               sign ``s`` (1 is negative)
+                 1 to 13         magnitude ``m`` in level code
+===============  ==============  ==============================================
+
+A stub is escaped when it is not in-window or its symbol entry marks it as
+always escaped. The escape carries the full magnitude ``m`` of the
+re-quantized bend, whether the window or the entry caused it, so the decoder
+needs no window to read it.
+
+The level code follows the level coding of the H.264 CAVLC encoder
+(ITU-T H.264, section 9.2.2): a bounded unary prefix and a suffix of the
+lane's current suffix length ``sl`` (0 to 3). With ``k = m >> sl``:
+
+* for ``k < 8`` it is ``k`` zeros, a one, and the ``sl`` low bits of ``m``
+  (``k + 1 + sl`` bits, at most 11);
+* for ``k >= 8`` it is eight zeros followed by ``m`` in 5 bits (13 bits).
+
+Any magnitude therefore fits at any suffix length.
+
+The shortest word has 3 + 3 + 6 + 1 = 13 bits. The longest has
+3 + 3 + 8 + 12 + 1 + 13 = 40 bits, an escape with a 12-bit escape codeword
+and a bounded prefix. The encoder output, the merge tree and the drop check
+are sized for 40 bits. Each word travels as a right-aligned 40-bit value and
+a 6-bit length.
+
+3.5 Suffix length
+-----------------
+
+Each lane keeps its own suffix length. It is 0 in the first two crossings of
+every frame. For crossing ``x`` of a frame (``x`` = 0 to 7) and ``x >= 1``,
+the suffix length of crossing ``x + 1`` is
+
+* ``min(sl(x) + 1, 3)`` when the lane has a kept escape word in crossing
+  ``x - 1`` whose magnitude exceeds ``3 << sl(x)``,
+* ``sl(x)`` otherwise.
+
+Only kept words count, so the decoder, which sees only kept words, follows
+the same sequence. The kept flags of crossing ``x - 1`` are final one cycle
+before crossing ``x + 1`` starts encoding (section 4.3).
+
+3.6 Table choice
+----------------
+
+The budget controller chooses the table of each crossing from the fill of
+the open frame. The encoded fill ``F(x)`` for crossing ``x`` of a frame is
+the sum of the lengths of every word encoded in crossings 0 to ``x - 2`` of
+the same frame, kept or dropped (``F(0) = F(1) = 0``). The table of crossing
+``x`` is the number of thresholds ``THRESHOLD1`` to
+``THRESHOLD(NUM_TABLES-1)`` that ``F(x)`` reaches or exceeds (unsigned
+16-bit comparison, ``F(x) >= THRESHOLDi``). When ``CONTROL.override`` is set,
+every crossing uses ``CONTROL.table`` instead (a value of NUM_TABLES or more
+selects table NUM_TABLES - 1).
+
+Thus the table for crossing ``n + 1`` accounts for the length of every word
+encoded in the frame up to crossing ``n - 1``. The choice is registered in
+one of two slots, selected by the crossing's parity, so a gap between frames
+(section 3.9) never shifts the choice by a crossing. The thresholds and the
+override are sampled when the choice is made, one crossing ahead of its use
+(section 4.3).
+
+3.7 Drop rule
+-------------
+
+Each cycle the compaction network decides which of the cycle's words the
+open frame keeps. The frame has 304 payload bits; ``R`` is the number still
+free before the cycle. The cycle's words are ranked by the key
+``{m, lane}``, smallest first. A word is kept when the sum of its own length
+and the lengths of all words ranked before it is at most ``R``. Every other
+word is dropped. Thus a word is dropped only when the frame cannot hold it,
+and within the cycle the largest bends go first.
+
+Words of earlier cycles are already packed and are never evicted. A frame
+that fills early therefore keeps the stubs that arrived first, whatever their
+bend. The plan's bend ceiling, which predicted overflow from the encoded fill
+and dropped large bends ahead of it, is not used, because it dropped stubs
+while the frame still had room for them (section 9, R7 and case C1).
+
+Every dropped stub is counted, in the frame header and in ``DROP_COUNT``.
+The header's kept counts and the suffix lengths follow the kept words only.
+
+3.8 Frame format
+----------------
+
+A frame has 384 bits, numbered from 0 in the order sent. Frame bit ``i`` is
+bit ``15 - (i mod 16)`` of word ``i / 16``. Words 0 to 4 form the header and
+bits 80 to 383 the payload.
+
+=====  ==========  ======================================================
+Word   Bits        Content
+=====  ==========  ======================================================
+0      15:8        frame number (0 for the first frame after enabling,
+                   modulo 256)
+0      7:0         stubs dropped in this frame (0 to 192)
+1      15:8, 7:0   crossing 0, crossing 1
+2      15:8, 7:0   crossing 2, crossing 3
+3      15:8, 7:0   crossing 4, crossing 5
+4      15:8, 7:0   crossing 6, crossing 7
+=====  ==========  ======================================================
+
+A crossing's byte holds its table in bits 7:5 and its number of kept words
+(0 to 24) in bits 4:0. The payload holds the kept words in crossing, cycle
+and lane order, packed without gaps from bit 80. The unused tail is zero.
+
+A frame is decodable from its bits, its header and the configuration alone:
+the lane and width fields select the window entry after the zone has been
+read, the entry gives the position step, the header gives the table of each
+crossing, and the decoder tracks each lane's suffix length from the kept
+escapes.
+
+3.9 Crossing phase and strobe errors
+------------------------------------
+
+The sequencer runs in three states.
+
+=======  ==============================================================
+State    Behaviour
+=======  ==============================================================
+IDLE     ``CONTROL.enable`` is 0 and no frame is open. Stubs are ignored.
+WAIT     enabled, waiting for the strobe. The first cycle with
+         ``stub_strobe`` high starts a frame; that cycle is cycle 0 of
+         its crossing 0. Stubs of other cycles are ignored.
+RUN      a frame is open. Its 24 cycles follow without gaps.
+=======  ==============================================================
+
+Leaving IDLE sets the frame number to 0. In RUN the strobe is checked in
+every cycle against the block's own phase: it must be high in the first
+cycle of each crossing and low in the other two. Each mismatch increments
+``STROBE_COUNT``, sets ``STATUS.strobe_error`` and marks the phase for
+realignment. At the end of the frame's last cycle the sequencer goes to
+
+* IDLE when ``CONTROL.enable`` is 0,
+* WAIT when a mismatch was seen in the frame, so the next frame starts on
+  the next strobe,
+* otherwise it stays in RUN and the next frame starts in the next cycle.
+
+A strobe that stops altogether therefore raises an error in every crossing
+and stops the frames at the end of the open frame. Stubs in a RUN cycle are
+taken from each enabled lane whose valid bit is set, while
+``CONTROL.enable`` is 1. Clearing ``CONTROL.enable`` in a frame stops taking
+stubs; the frame is completed with the crossings it has and sent.
+
+3.10 Frame store and output
+---------------------------
+
+The frame store has two banks of 384 bits. Frames alternate between them.
+Each cycle's words carry the frame's parity bit, which selects the bank at
+the aligned write, so the first words of frame ``k + 1`` reach the other
+bank in the same edge as the last words and the header of frame ``k``. The
+write of a frame's first cycle clears the bank, so the unused tail is zero.
+
+A closed bank is drained one word per cycle for 24 cycles with
+``frame_valid`` high and ``frame_start`` high on word 0. Frames follow each
+other without a gap while the sequencer stays in RUN. The last word of a
+bank leaves one edge before the same bank's next frame is first written, so
+the path after the aligned write has exactly one stage.
+
+4 Pipeline
+==========
+
+4.1 Lane and encoder pipeline
+-----------------------------
+
+The table counts clock edges after a stub is on the pins in cycle ``c``.
+
+======  =====  =============================================================
+Edge    Stage  Work
+======  =====  =============================================================
+c+1     IN     stub and strobe registered next to the west edge
+c+2     SRAM   take decision; window entry address registered in the SRAM
+c+3     SO     SRAM output registered at the SRAM pins; stub fields delayed
+c+4     RQ     parity, offset, window and quantization
+c+5     EN     table lookup, escape and level code, word value and length
+c+6     CP1    rank keys and length sums in rank order
+c+7     CP2    drop decision against the free bits, fill update, counts
+c+8     CP3    merge tree, first two levels
+c+9     CP4    merge tree, last level
+c+10    FS     aligned write into the open bank; header at frame close
+c+11    OUT    word 0 in the output register
+======  =====  =============================================================
+
+Word 0 of a frame leaves in cycle ``c + 11``, where ``c`` is the last cycle
+of the frame's crossing 7. The limit is 14 cycles.
+
+The SRAM's clock to output is 6.25 to 6.5 ns at the slow corner, so DOUT
+goes straight into a register placed at the pin edge (SO). With the 5% derate
+and 250 ps uncertainty about 1.2 ns remain for wire and setup.
+
+4.2 Merge loop
+--------------
+
+The free-bit count ``R`` closes in one cycle at CP2. In the cycle, the
+comparisons of the eight rank-order sums against ``R`` give the kept flags,
+the kept lengths are summed, and ``R`` is reduced by that sum. The first
+cycle of a frame compares against 304.
+
+4.3 Budget and suffix loops
+---------------------------
+
+The table for crossing ``n + 1`` must account for crossing ``n - 1``. Counting
+edges from the start of crossing ``n - 1`` in cycle ``3n - 3``:
+
+======  =============================================================
+Edge    Step
+======  =============================================================
+3n+4    EN of crossing ``n - 1``'s last cycle: last length known
+3n+5    budget stage 1: sum of the cycle's eight lengths into the
+        crossing's length
+3n+6    budget stage 2: frame fill accumulated and compared with the
+        thresholds; CP2 of crossing ``n - 1``'s last cycle: last kept
+        flags registered
+3n+7    budget stage 3: table registered in the slot of crossing
+        ``n + 1``; each lane's suffix length for crossing ``n + 1``
+        registered
+3n+8    EN of crossing ``n + 1``'s first cycle uses both
+======  =============================================================
+
+Both loops have no slack stage: the three stages are fixed by the rule and
+the pipeline depth.
+
+5 Register port
+===============
+
+The port is a four-phase handshake on ``reg_clk``. Every port input is
+registered on ``reg_clk`` next to the pins, and ``reg_ack`` and
+``reg_rdata`` leave from ``reg_clk`` registers. The registered request level
+is synchronized into ``clk``. When the core sees a new request, with no
+acknowledge pending and the core out of reset, it copies address, direction
+and write data into ``clk`` registers (they have been stable since the
+request was registered), performs the access, holds any read data and raises
+its acknowledge level. The level is synchronized back into ``reg_clk``,
+where ``reg_rdata`` is loaded from the held data in the same edge that raises
+``reg_ack``. When the master lowers ``reg_req``, the core lowers its level and
+``reg_ack`` falls.
+
+Window table and code table accesses use an address register and a data
+register with auto-increment. An access to the window table of a lane that is
+enabled while the block is enabled or running, or to a code table while the
+block is enabled or running, is completed without effect and sets
+``STATUS.access_error``, because the single port of the SRAM or the table is
+busy with stubs. An SRAM access waits until no stub is in flight in the lane.
+The registers are listed in the interface document.
+
+6 Floorplan
+===========
+
+The outline is an L made from a 1.7:1 rectangle, wider than tall, whose
+northeast corner, a fifth of its area with the same aspect, is cut out for
+the link serializer and its clock multiplier. The core is sized from the
+synthesized cell area, with an allowance for scan, the clock tree and repair,
+plus the SRAMs, at 50% utilization of the L-shaped core. The figures at RTL
+freeze are recorded in the run records.
+
+The SRAMs stand in two rows of four along the north and south edges of the
+west part, flush with the core edge. The north row is in R0 with its pins
+facing south and the south row is mirrored (MX) with its pins facing north,
+so every pin edge faces the band between the rows. The stub pins enter on
+the west edge of that band, next to the input registers. Each lane's SRAM
+interface and re-quantizer sit in front of its SRAM's pin edge. The encoders,
+the code tables and the budget controller are grouped west of the notch's
+inner corner, where the lanes converge, and the compaction network sits at
+the inner corner. The frame store lies in the south band below the notch,
+and the output registers at the frame pins on the notch's two inner edges.
+The register port, clocks, resets and scan pins are on the south edge east
+of the south SRAM row.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+horizontal straps and TopMetal1 vertical straps, with Metal5 straps over each
+SRAM crossing its Metal4 VDD!, VDDARRAY! and VSS! pins. The block's supply
+pins are its TopMetal1 straps. TopMetal2 belongs to the chip.
+
+The clock root is the ``clk`` pin on the south edge. Port registers are
+balanced to within 300 ps of the mean arrival, since the port budgets count
+from it.
+
+7 Test
+======
+
+Every flop is a scan flop. Nine chains are stitched by location after a first
+global placement: eight balanced chains on ``clk`` and one holding the
+``reg_clk`` flops, so no chain crosses a clock domain, and no chain ends on a
+synchronizer's first stage. ``scan_en`` is buffered as a tree. The ports
+``scan_in`` and ``scan_out`` stand in the RTL, with ``scan_out`` tied low
+until stitching.
+
+8 Sizing and budgets
+====================
+
+NUM_TABLES is a parameter from 2 to 8. Each table adds 528 flops and its
+share of the table select. It is set to the value whose synthesized cell
+count comes nearest 33,000, and the counts that decided it are in the run
+records.
+
+The budgets that decide the design are listed below. A register-to-register
+path of delay ``d`` needs ``1.05 d + 0.25 ns`` within the period.
+
+=========================================  ====================================
+Budget                                     Value
+=========================================  ====================================
+register to register, slow corner          (8.333 - 0.25) / 1.05 = 7.70 ns
+stub input to first register               (8.333 - 3.75 - 0.25) / 1.05 = 4.13 ns
+last register to frame output              (8.333 - 2.9 - 0.25) / 1.05 = 4.94 ns
+register port input or output, func        (100 - 50 - 0.25) / 1.05 = 47.4 ns
+SRAM DOUT to output register               about 1.2 ns after the clock to output
+first frame word after last stub           11 cycles, limit 14
+table and suffix update after crossing     3 cycles, exactly
+utilization at RTL freeze                  50% of the L-shaped core
+static IR drop                             3% per rail
+hold buffers                               under 8% of cell area
+=========================================  ====================================
+
+9 Design review
+===============
+
+The review findings and the cases that changed this plan are kept in the
+design review record (``doc/design_review.rst``).
