@@ -1,0 +1,74 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Layout flow settings of the stubcomp block
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME     = stubcomp
+export DESIGN_NICKNAME = stubcomp
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES      ?= 4
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(FLOW_BUILD)/synth/stubcomp.v
+export SDC_FILE             = constraints/stubcomp_func.sdc
+
+# Repair sees the shift paths too, so scan enable stays free in the flow
+export SCAN_EN_FREE = 1
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export SRAM     = RM_IHPSG13_1P_512x16_c2_bm_bist
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS              = slow fast
+
+# Scan flops come in by the swap after the floorplan, never by repair
+export DONT_USE_CELLS += sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# DIE_AREA, CORE_AREA and NOTCH_AREA, from the synthesis report
+include $(FLOW_BUILD)/outline.mk
+
+export MAKE_TRACKS        = flow/tracks.tcl
+export FASTROUTE_TCL      = flow/routing_layers.tcl
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export IO_CONSTRAINTS     = flow/pins.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+# -----------------------------------------------------------------------------
+# Macros and power grid
+# -----------------------------------------------------------------------------
+
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export PDN_TCL             = flow/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The cells' fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE  = 8
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,0 +1,129 @@
+# -----------------------------------------------------------------------------
+# flow.mk
+# Make targets of the layout flow
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+FLOW_BUILD         ?= build/flow
+DESIGN_JSON        ?= design.json
+NUM_TABLES         ?= 4
+NUM_CORES          ?= 4
+PLATFORM_DIR       =  $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM               =  RM_IHPSG13_1P_512x16_c2_bm_bist
+SRAM_DIR           =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SLOW_LIB      =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+SYNTH_DIR          =  $(FLOW_BUILD)/synth
+FLOW_OUTLINE       =  $(FLOW_BUILD)/outline.mk
+FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/base
+FLOW_REPORTS       =  $(FLOW_BUILD)/reports
+FLOW_DESIGN_FILES  =  $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
+FLOW_CONSTRAINTS   =  $(wildcard constraints/*.sdc)
+FLOW_SCRIPTS       =  flow/config.mk $(wildcard flow/*.tcl)
+
+# Synthesis bars the cells that the platform bars, less the instantiated clock
+# gate, and the scan flops, which come in by the swap after the floorplan.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# The stock flow, given the netlist and constraints as its synthesis results
+# and told by -o not to make them again.
+STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_floorplan
+PLACE_STAGES     = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
+
+.PHONY: synth outline floorplan place timing picture pin_table check_floorplan check_floorplan_bad
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/stubcomp.v
+
+$(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt &: $(DESIGN_JSON) $(FLOW_DESIGN_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS)
+	mkdir -p $(SYNTH_DIR)
+	env DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) NUM_TABLES=$(NUM_TABLES) \
+	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  SYNTH_SDC=constraints/stubcomp_func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/units.rpt
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+outline: $(FLOW_OUTLINE)
+
+$(FLOW_OUTLINE): $(SYNTH_DIR)/units.rpt scripts/outline.py
+	python3 scripts/outline.py $(SYNTH_DIR)/units.rpt $(FLOW_SLOW_LIB) $@
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement
+# -----------------------------------------------------------------------------
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/stubcomp.v
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_CONSTRAINTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp constraints/stubcomp_func.sdc $@
+
+# The layout tool's database is its own, so every stage is kept as DEF too
+WRITE_DEFS = for stage in $(1); do \
+    ODB_FILE=$(FLOW_RESULTS)/$$stage.odb DEF_FILE=$(FLOW_RESULTS)/$$stage.def \
+      $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_RESULTS)/$$stage.def.log 2>&1 || exit 1; \
+  done
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_OUTLINE) $(FLOW_SCRIPTS)
+	$(STOCK_FLOW) clean_floorplan
+	$(STOCK_FLOW) floorplan
+	$(call WRITE_DEFS,$(FLOORPLAN_STAGES))
+
+place: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/timing_place.rpt
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(STOCK_FLOW) clean_place
+	$(STOCK_FLOW) place
+	$(call WRITE_DEFS,$(PLACE_STAGES))
+
+# -----------------------------------------------------------------------------
+# Timing, picture and floorplan check
+# -----------------------------------------------------------------------------
+
+timing: $(FLOW_REPORTS)/timing_place.rpt
+
+$(FLOW_REPORTS)/timing_place.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_timing.tcl $(FLOW_CONSTRAINTS)
+	mkdir -p $(FLOW_REPORTS)
+	env ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) \
+	  $(PNR_CMD) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+picture: $(FLOW_REPORTS)/stubcomp_place.png
+
+$(FLOW_REPORTS)/stubcomp_place.png: $(FLOW_RESULTS)/3_place.odb flow/picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/3_place.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) openroad -no_splash -exit flow/picture.tcl > $@.log 2>&1
+
+# Pin order for the serializer owner
+pin_table: $(FLOW_REPORTS)/pin_order.rst
+
+$(FLOW_REPORTS)/pin_order.rst: $(FLOW_RESULTS)/3_place.odb scripts/pin_table.py
+	mkdir -p $(FLOW_REPORTS)
+	python3 scripts/pin_table.py $(FLOW_RESULTS)/3_place.def $@
+
+check_floorplan: $(FLOW_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.def flow/config.mk
+
+# A pin moved off its edge must fail the check
+check_floorplan_bad: $(FLOW_RESULTS)/3_place.odb
+	sed -f tests/cases/moved_pin.sed $(FLOW_RESULTS)/3_place.def > $(FLOW_BUILD)/moved_pin.def
+	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/moved_pin.def flow/config.mk > $(FLOW_BUILD)/moved_pin.log 2>&1
+	grep -q 'FAIL pin side' $(FLOW_BUILD)/moved_pin.log
+	@echo "check_floorplan fails on a moved pin, as it must"

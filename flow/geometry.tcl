@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# geometry.tcl
+# Floorplan regions shared by the macro and pin scripts
+# -----------------------------------------------------------------------------
+
+# Regions in microns: die and core boxes, the notch, the SRAM rows and the band
+# between them. The SRAMs stand in two rows of four across the west part.
+proc floorplan_geometry {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set sram  [[ord::get_db] findMaster $::env(SRAM)]
+
+  set geometry {}
+  foreach {key value} [list \
+      die_x0  [$die xMin]  die_y0  [$die yMin]  die_x1  [$die xMax]  die_y1  [$die yMax] \
+      core_x0 [$core xMin] core_y0 [$core yMin] core_x1 [$core xMax] core_y1 [$core yMax] \
+      sram_width [$sram getWidth] sram_height [$sram getHeight]] {
+    dict set geometry $key [expr {double($value) / $units}]
+  }
+  lassign $::env(NOTCH_AREA) notch_x notch_y
+  dict set geometry notch_x $notch_x
+  dict set geometry notch_y $notch_y
+
+  # The core steps back from the notch by the same margin as from the die edge
+  set margin_x [expr {[dict get $geometry core_x0] - [dict get $geometry die_x0]}]
+  set margin_y [expr {[dict get $geometry core_y0] - [dict get $geometry die_y0]}]
+  dict set geometry core_notch_x [expr {$notch_x - $margin_x}]
+  dict set geometry core_notch_y [expr {$notch_y - $margin_y}]
+
+  # Four SRAMs and four equal gaps across the west part, the last gap facing the east part
+  set west_width [expr {[dict get $geometry core_notch_x] - [dict get $geometry core_x0]}]
+  set gap [expr {($west_width - 4 * [dict get $geometry sram_width]) / 4.0}]
+  if {$gap < 0} {
+    error "the west part is [format %.1f $west_width] um wide, narrower than four SRAMs"
+  }
+  set site 0.48
+  set gap [expr {floor($gap / $site) * $site}]
+  dict set geometry sram_gap $gap
+  dict set geometry sram_pitch [expr {[dict get $geometry sram_width] + $gap}]
+  dict set geometry north_row_y [expr {[dict get $geometry core_y1] - [dict get $geometry sram_height]}]
+  dict set geometry south_row_y [dict get $geometry core_y0]
+  dict set geometry row_end_x [expr {[dict get $geometry core_x0] + 4 * [dict get $geometry sram_width] + 3 * $gap}]
+  dict set geometry band_y0 [expr {[dict get $geometry core_y0] + [dict get $geometry sram_height]}]
+  dict set geometry band_y1 [dict get $geometry north_row_y]
+  return $geometry
+}
