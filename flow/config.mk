@@ -57,6 +57,14 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export PDN_TCL             = flow/pdn.tcl
 
 # -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# Pitch of the chip's TopMetal2 straps for each net, as assumed by the IR
+# estimate (flow/pdn_ir.tcl). Their crossings with the TopMetal1 straps feed the block.
+export FEED_PITCH = 150
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 

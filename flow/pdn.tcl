@@ -74,10 +74,10 @@ for {set step 0} {$step < round($period * 10)} {incr step} {
 }
 lassign [clear_offset [dict get $geometry core_x0] $period $candidates $edges_x] top_offset top_clearance
 
-# A Metal1 rail under a Metal5 strap of either net keeps no via stack to
-# TopMetal1, since the two layers run in parallel, and pdngen then stops on
-# unrepaired channels (PDN-0179). Metal5 straps therefore lie midway between
-# rails, never over one.
+# A rail under a Metal5 strap of either net gets no via stack to TopMetal1,
+# since the strap runs along it over every crossing, and pdngen then stops on
+# unrepaired channels (PDN-0179). A Metal1 to Metal5 connect is no cure, as it
+# lays a via bar the length of the core. Metal5 straps lie midway between rails.
 set candidates {}
 for {set row 0} {$row < round($period / $row_height)} {incr row} {
   lappend candidates [expr {($row + 0.5) * $row_height}]
