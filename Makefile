@@ -6,7 +6,6 @@
 SHELL      := /bin/bash
 BUILD      := build
 CONFIG     := signoff/stubcomp.toml
-NUM_TABLES ?= 4
 THREADS    ?= 4
 
 .PHONY: all bench ci early check-floorplan signoff clean

@@ -7,7 +7,7 @@ include tools/tools.mk
 
 FLOW_BUILD         ?= build/flow
 DESIGN_JSON        ?= design.json
-NUM_TABLES         ?= 4
+NUM_TABLES         ?=
 NUM_CORES          ?= 4
 PLATFORM_DIR       =  $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM               =  RM_IHPSG13_1P_512x16_c2_bm_bist
@@ -82,6 +82,7 @@ WRITE_DEFS = for stage in $(1); do \
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_OUTLINE) $(FLOW_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 	$(STOCK_FLOW) clean_floorplan
 	$(STOCK_FLOW) floorplan
 	$(call WRITE_DEFS,$(FLOORPLAN_STAGES))
