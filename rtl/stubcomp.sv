@@ -6,7 +6,7 @@
 module stubcomp
   import stubcomp_pkg::*;
 #(
-  parameter int NUM_TABLES = 4
+  parameter int NUM_TABLES = 2
 ) (
   // Core clock and reset
   input  logic        clk,
