@@ -35,8 +35,15 @@ proc floorplan_geometry {} {
   if {$gap < 0} {
     error "the west part is [format %.1f $west_width] um wide, narrower than four SRAMs"
   }
-  set site 0.48
-  set gap [expr {floor($gap / $site) * $site}]
+  # The column pitch is a whole number of 151.2 um, twice the strap pitch and a
+  # whole number of sites, so that every SRAM edge lies at one of two places in
+  # the strap period and the grid can keep its straps clear of them all.
+  set column_step 151.2
+  set pitch [expr {floor(([dict get $geometry sram_width] + $gap) / $column_step) * $column_step}]
+  set gap [expr {$pitch - [dict get $geometry sram_width]}]
+  if {$gap < 40.0} {
+    error "the SRAM columns leave [format %.1f $gap] um between them, less than 40 um"
+  }
   dict set geometry sram_gap $gap
   dict set geometry sram_pitch [expr {[dict get $geometry sram_width] + $gap}]
   dict set geometry north_row_y [expr {[dict get $geometry core_y1] - [dict get $geometry sram_height]}]
