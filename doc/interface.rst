@@ -44,7 +44,8 @@ A frame is 24 consecutive words with ``frame_valid`` high and
 ``frame_start`` high on word 0 only. ``frame_data`` carries the frame's bits
 most significant bit first (specification 3.8). While the sequencer stays in
 RUN, the next frame's word 0 follows the previous frame's word 23 in the next
-cycle. ``frame_valid`` is low between frames and while the core is in reset.
+cycle. ``frame_valid`` is low between frames and while the core is in reset, and
+``frame_data`` is then 0.
 Word 0 of a frame is on the pins 11 cycles after the cycle of the frame's
 last stubs.
 
@@ -63,7 +64,7 @@ The port is a four-phase handshake.
    the next ``reg_clk`` edge.
 
 The master must not change ``reg_write``, ``reg_addr`` or ``reg_wdata`` while
-``reg_req`` or ``reg_ack`` is high. An access takes from about 6 to
+``reg_req`` or ``reg_ack`` is high. An access takes from 4 to
 12 ``reg_clk`` cycles from request to acknowledge; the order of events
 between domains is free within the handshake.
 
@@ -123,8 +124,8 @@ STATUS write 1 in the cycle an error is set    the error stays set
 SRAM_DATA access, lane enabled, block enabled  no effect, read data 0, address not
 or running                                     incremented, STATUS.access_error set
 CODE_DATA access, block enabled or running     as above
-SRAM_DATA access while a stub is in flight     the access waits until the lane's
-in a disabled lane                             pipeline is empty
+SRAM_DATA access right after a lane is         the access reaches the SRAM after any
+disabled                                       stub in flight has read its entry
 THRESHOLDi or CONTROL.override/table write     used from the first table choice made
 while running                                  after the write, one crossing ahead of
                                                its use; which crossing first uses it is
@@ -138,10 +139,10 @@ CONTROL.enable cleared in a frame              stubs stop being taken within fou
 CONTROL.enable set                             IDLE to WAIT; STATUS.waiting shows it
 rst_n during an access                         the access is acknowledged; its write
                                                takes effect in full or not at all
-reg_rst_n during an access                     reg_ack stays low; the core completes or
-                                               abandons the access as a whole; a
-                                               request held past the release is served
-                                               once after it
+reg_rst_n during an access                     reg_ack stays low; the access may already
+                                               have taken effect in the core, in full;
+                                               a request held past the release is
+                                               served again after it
 access in the first cycle after rst_n ends     served normally
 access in the first reg_clk cycle after        served normally
 reg_rst_n ends

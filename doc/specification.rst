@@ -69,7 +69,8 @@ Reset                   Domain      Assertion                   Resets
 rst_n, core             clk         at the second clk edge      configuration, code tables,
                                     after rst_n falls           counters, sequencer, lanes,
                                                                 pipeline, frame store, outputs
-reg_rst_n, port         reg_clk     at once (asynchronous)      reg_clk input and output registers
+reg_rst_n, port         reg_clk     at once (asynchronous)      request, acknowledge and read
+                                                                data output registers
 reg_rst_n, core side    clk         at the second clk edge      request synchronizer, access
                                     after reg_rst_n falls       state, acknowledge level, read
                                                                 data held for the port
@@ -167,8 +168,8 @@ The re-quantizer computes, for a stub with position ``p``, raw bend ``b``
 and an entry with offset ``o``, window ``w``, bend step ``sb`` and position
 step ``sp``:
 
-* the corrected bend ``d = b - o`` (-23 to 24),
-* the magnitude ``m = |d| >> sb`` (0 to 24) and the sign ``s``, which is 1
+* the corrected bend ``d = b - o`` (-23 to 23),
+* the magnitude ``m = |d| >> sb`` (0 to 23) and the sign ``s``, which is 1
   when ``d`` is negative and ``m`` is not 0,
 * the quantized position ``p >> sp`` sent in ``8 - sp`` bits,
 * the symbol, which is the re-quantized bend ``q = s ? -m : m`` taken as a
@@ -176,7 +177,8 @@ step ``sp``:
 * in-window, true when ``m <= w`` and ``m <= 15``.
 
 A stub whose entry fails either parity check is dropped at this stage. It
-counts as taken and as dropped, and in the parity error counter.
+counts as taken and as dropped, and in the parity error counter. It is not
+encoded, so it adds nothing to the encoded fill (section 3.6).
 
 3.3 Code tables
 ---------------
@@ -237,7 +239,7 @@ a 6-bit length.
 -----------------
 
 Each lane keeps its own suffix length. It is 0 in the first two crossings of
-every frame. For crossing ``x`` of a frame (``x`` = 0 to 7) and ``x >= 1``,
+every frame, also after crossings that took no stubs. For crossing ``x`` of a frame (``x`` = 0 to 7) and ``x >= 1``,
 the suffix length of crossing ``x + 1`` is
 
 * ``min(sl(x) + 1, 3)`` when the lane has a kept escape word in crossing
@@ -264,9 +266,9 @@ selects table NUM_TABLES - 1).
 Thus the table for crossing ``n + 1`` accounts for the length of every word
 encoded in the frame up to crossing ``n - 1``. The choice is registered in
 one of two slots, selected by the crossing's parity, so a gap between frames
-(section 3.9) never shifts the choice by a crossing. The thresholds and the
-override are sampled when the choice is made, one crossing ahead of its use
-(section 4.3).
+(section 3.9) never shifts the choice by a crossing. The thresholds are sampled
+at budget stage 2 and the override at stage 3, one crossing ahead of the
+choice's use (section 4.3).
 
 3.7 Drop rule
 -------------
@@ -347,12 +349,15 @@ A strobe that stops altogether therefore raises an error in every crossing
 and stops the frames at the end of the open frame. Stubs in a RUN cycle are
 taken from each enabled lane whose valid bit is set, while
 ``CONTROL.enable`` is 1. Clearing ``CONTROL.enable`` in a frame stops taking
-stubs; the frame is completed with the crossings it has and sent.
+stubs; the frame runs to its 24th cycle and is sent, and the strobe is still
+checked in its remaining cycles.
 
 3.10 Frame store and output
 ---------------------------
 
-The frame store has two banks of 384 bits. Frames alternate between them.
+The frame store has two banks of 384 bits. Frames alternate between them,
+and the alternation is not restarted when the block leaves IDLE, so a frame
+started soon after a disable never writes the bank still being drained.
 Each cycle's words carry the frame's parity bit, which selects the bank at
 the aligned write, so the first words of frame ``k + 1`` reach the other
 bank in the same edge as the last words and the header of frame ``k``. The
@@ -360,7 +365,8 @@ write of a frame's first cycle clears the bank, so the unused tail is zero.
 
 A closed bank is drained one word per cycle for 24 cycles with
 ``frame_valid`` high and ``frame_start`` high on word 0. Frames follow each
-other without a gap while the sequencer stays in RUN. The last word of a
+other without a gap while the sequencer stays in RUN. ``frame_data`` is 0
+while ``frame_valid`` is low. The last word of a
 bank leaves one edge before the same bank's next frame is first written, so
 the path after the aligned write has exactly one stage.
 
@@ -432,7 +438,10 @@ the pipeline depth.
 
 The port is a four-phase handshake on ``reg_clk``. Every port input is
 registered on ``reg_clk`` next to the pins, and ``reg_ack`` and
-``reg_rdata`` leave from ``reg_clk`` registers. The registered request level
+``reg_rdata`` leave from ``reg_clk`` registers. The request register is
+cleared by the port reset. The direction, address and data registers load
+only as the request rises and have no reset, so a port reset never changes
+them while the core may still be copying them. The registered request level
 is synchronized into ``clk``. When the core sees a new request, with no
 acknowledge pending and the core out of reset, it copies address, direction
 and write data into ``clk`` registers (they have been stable since the
@@ -447,7 +456,9 @@ register with auto-increment. An access to the window table of a lane that is
 enabled while the block is enabled or running, or to a code table while the
 block is enabled or running, is completed without effect and sets
 ``STATUS.access_error``, because the single port of the SRAM or the table is
-busy with stubs. An SRAM access waits until no stub is in flight in the lane.
+busy with stubs. An SRAM access is issued only while its lane takes no
+stubs, and it reaches the SRAM three cycles later, after any stub still in
+flight has read its entry.
 The registers are listed in the interface document.
 
 6 Floorplan
