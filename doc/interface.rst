@@ -137,8 +137,10 @@ CONTROL.lane enable change while running       applies to stubs from a cycle wit
 CONTROL.enable cleared in a frame              stubs stop being taken within four
                                                cycles; the frame is completed and sent
 CONTROL.enable set                             IDLE to WAIT; STATUS.waiting shows it
-rst_n during an access                         the access is acknowledged; its write
-                                               takes effect in full or not at all
+rst_n during an access                         the access completes at its own register
+                                               or entry and is acknowledged; the core
+                                               enters reset after it, at most six clk
+                                               cycles late
 reg_rst_n during an access                     reg_ack stays low; the access may already
                                                have taken effect in the core, in full;
                                                a request held past the release is

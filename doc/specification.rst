@@ -66,9 +66,9 @@ synchronized reset acts and how its assertion is timed.
 ======================  ==========  ==========================  ===================================
 Reset                   Domain      Assertion                   Resets
 ======================  ==========  ==========================  ===================================
-rst_n, core             clk         at the second clk edge      configuration, code tables,
-                                    after rst_n falls           counters, sequencer, lanes,
-                                                                pipeline, frame store, outputs
+rst_n, core             clk         at the third clk edge       configuration, code tables,
+                                    after rst_n falls, or       counters, sequencer, lanes,
+                                    after an access under way   pipeline, frame store, outputs
 reg_rst_n, port         reg_clk     at once (asynchronous)      request, acknowledge and read
                                                                 data output registers
 reg_rst_n, core side    clk         at the second clk edge      request synchronizer, access
@@ -77,13 +77,19 @@ reg_rst_n, core side    clk         at the second clk edge      request synchron
 ======================  ==========  ==========================  ===================================
 
 Every release is synchronous, at the second rising edge of the domain's clock
-after the reset input rises. A reset pulse must last at least three cycles of
+after the reset input rises, and at the third for the core reset. A reset pulse must last at least three cycles of
 the clock of each domain that it resets (three ``clk`` cycles for ``rst_n``,
 three ``reg_clk`` cycles for ``reg_rst_n``), and ``clk`` must run while
 ``rst_n`` or ``reg_rst_n`` is low.
 
 The core resets are asserted synchronously to ``clk`` so that no register of
-the core changes between clock edges. A configuration write, a lane enable, a
+the core changes between clock edges. The core reset passes a third register
+after its synchronizer and waits for a register access that has started in
+the core. It then asserts at the edge after the access completes, at most six
+``clk`` cycles late (a window table access). If ``rst_n`` rises again before
+that edge, the core is still reset for one cycle. No access starts once the
+synchronizer has asserted, so the reset net changes with one input at a time
+and cannot glitch. A configuration write, a lane enable, a
 clock gate enable or an SRAM input therefore changes only at a ``clk`` edge,
 and a write is done to all bits of a register or to none. The registers that
 drive the SRAM's A_MEN, A_WEN, A_REN, A_ADDR and A_DIN pins have no reset at
@@ -101,10 +107,11 @@ While the core is in reset, stubs are ignored, ``frame_valid`` and
 ``frame_start`` are low, and the core starts no register access. A request
 that waits for the core is served once after the release. The handshake
 state belongs to the port reset, so a request already acknowledged in the
-core is not served again. An access that is under way when the core reset
-asserts is completed and acknowledged. A write in it takes effect in all
-bits or none, and a register that the reset clears keeps its reset value. A
-read returns the value sampled at its access cycle. The SRAMs are not reset,
+core is not served again. An access that has started in the core when the
+core reset asserts is completed at its own register or table entry and
+acknowledged before the core enters reset. A read returns the value sampled
+at its access cycle, and a register that the reset clears holds its reset
+value afterwards. The SRAMs are not reset,
 so the window tables survive a core reset.
 
 While the port is in reset, ``reg_ack`` is low, no request reaches the core

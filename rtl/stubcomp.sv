@@ -55,7 +55,12 @@ module stubcomp
   // Core reset
   // ---------------------------------------------------------------------------
 
+  logic core_sync_rst_n;
+  logic core_reset_q;
+  logic access_busy;
+  logic reset_owed;
   logic core_rst_n;
+  logic start_allowed;
 
   stubcomp_reset_sync #(
     .ASYNC_ASSERT (1'b0)
@@ -63,8 +68,29 @@ module stubcomp
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_sync_rst_n)
   );
+
+  // A register access that has started in the core runs to its end before
+  // the core enters reset, at most six cycles later for a window table
+  // access. A reset that ends during the access is kept owed, so the core
+  // still enters reset for one cycle after the access.
+  always_ff @(posedge clk) begin
+    core_reset_q <= core_sync_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_owed <= access_busy & (reset_owed | ~core_reset_q);
+  end
+
+  // The reset net must not glitch, so only one input of the gate may change at
+  // an edge. No access starts once the synchronizer has asserted, one edge
+  // before core_reset_q falls, so access_busy never rises as core_reset_q
+  // falls, and reset_owed falls only an edge after access_busy.
+  assign start_allowed = core_sync_rst_n & core_rst_n;
+
+  assign core_rst_n = test_mode ? core_sync_rst_n
+                                : access_busy | (core_reset_q & ~reset_owed);
 
   // ---------------------------------------------------------------------------
   // Register port and file
@@ -113,7 +139,8 @@ module stubcomp
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (start_allowed),
+    .acc_busy   (access_busy),
     .acc_start  (acc_start),
     .acc_write  (acc_write),
     .acc_addr   (acc_addr),

@@ -312,8 +312,7 @@ module stubcomp_reg_file #(
     endcase
   end
 
-  // The read data has no reset. A core reset that lands on the access edge
-  // must not wipe the value sampled there, which the port still returns.
+  // Read data is used only with acc_done, so it needs no reset
   always_ff @(posedge clk) begin
     if (acc_start) begin
       acc_rdata <= read_data;

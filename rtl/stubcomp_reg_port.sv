@@ -21,6 +21,7 @@ module stubcomp_reg_port (
 
   // Core side
   input  logic        core_rst_n,
+  output logic        acc_busy,
   output logic        acc_start,
   output logic        acc_write,
   output logic [7:0]  acc_addr,
@@ -108,11 +109,9 @@ module stubcomp_reg_port (
   logic        start;
   logic        complete;
 
-  assign start = req_synced & ~ack_level & ~busy & core_rst_n;
-
-  // A core reset abandons the access in the register file, so the port
-  // acknowledges it itself one edge after the start pulse has been seen.
-  assign complete = busy & ~acc_start & (acc_done | ~core_rst_n);
+  assign start    = req_synced & ~ack_level & ~busy & core_rst_n;
+  assign complete = busy & acc_done;
+  assign acc_busy = busy;
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin

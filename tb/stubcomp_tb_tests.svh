@@ -986,10 +986,6 @@
 
     int ack_cycles;
 
-    // A write under way when rst_n asserts is acknowledged but takes effect
-    // in full or not at all, so a lost write is accepted
-    localparam bit RESET_MAY_DROP_WRITE = 1;
-
     // Transfer with rst_n pulsed a number of clk cycles after the request
     task automatic transfer_with_core_reset(bit write, bit [7:0] address, bit [15:0] data, int delay,
                                             output bit [15:0] rdata);
@@ -1061,7 +1057,7 @@
       $display("r4 write outcomes by delay (E entry, 0 lane 0 entry 0, - lost, 2 twice): %s", record.letters);
       if (record.count("2") > 0)
         fail($sformatf("r4: %0d writes landed twice", record.count("2")));
-      if (record.count("-") > 0 && !RESET_MAY_DROP_WRITE)
+      if (record.count("-") > 0)
         fail($sformatf("r4: %0d acknowledged writes were lost", record.count("-")));
       if (!record.ordered("0", "E") || !record.ordered("0", "-") || !record.ordered("-", "E"))
         fail("r4: the outcomes do not follow the order of the reset");
