@@ -8,7 +8,7 @@ BUILD      := build
 CONFIG     := signoff/stubcomp.toml
 THREADS    ?= 4
 
-.PHONY: all bench ci early check-floorplan signoff clean
+.PHONY: all bench ci ci-signoff clean
 
 all: place
 
@@ -26,8 +26,12 @@ bench:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci:
-	signoff run $(CONFIG) --only lock,design,bench
+# The test command: the bench with coverage and mutants, then the flow through
+# placement with its checks, equivalence and early sign-off
+ci: ci-signoff ci-flow
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 clean:
 	rm -rf $(BUILD)/*

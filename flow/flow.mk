@@ -20,7 +20,8 @@ FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/base
 FLOW_REPORTS       =  $(FLOW_BUILD)/reports
 FLOW_DESIGN_FILES  =  $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
 FLOW_CONSTRAINTS   =  $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS       =  flow/config.mk $(wildcard flow/*.tcl)
+FLOW_READERS       =  flow/check_constraints.tcl flow/check_placed.tcl flow/report_timing.tcl flow/picture.tcl flow/pdn_ir.tcl
+FLOW_SCRIPTS       =  flow/config.mk $(filter-out $(FLOW_READERS),$(wildcard flow/*.tcl))
 
 # Synthesis bars the cells that the platform bars, less the instantiated clock
 # gate, and the scan flops, which come in by the swap after the floorplan.
@@ -36,7 +37,26 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_floorplan
 PLACE_STAGES     = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: synth outline floorplan place timing picture pin_table check_floorplan check_floorplan_bad
+.PHONY: synth outline floorplan place timing picture pin_table check_floorplan check_floorplan_bad \
+  check_placed check_placed_bad early ci-flow FORCE
+
+# -----------------------------------------------------------------------------
+# Stage stamps
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, never for their
+# dates alone, since a checkout dates every file anew. Its stamp holds a checksum
+# of the input files and of the settings in $(1), and is rewritten only when that
+# changes. An unchanged stamp is dated back to 1970, so that it is never newer
+# than the stage's results, whatever dates these were given. A stage removes its
+# results before it starts, so that a failed run is never taken as done.
+STAMPS = $(FLOW_BUILD)/stamps
+
+define STAMP
+	@mkdir -p $(STAMPS)
+	@{ echo '$(1)'; cat $(filter-out FORCE,$^); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; touch -d @0 $@; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -44,7 +64,11 @@ PLACE_STAGES     = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
 synth: $(SYNTH_DIR)/stubcomp.v
 
-$(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt &: $(DESIGN_JSON) $(FLOW_DESIGN_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS)
+$(STAMPS)/synth.sum: $(DESIGN_JSON) $(FLOW_DESIGN_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
+	$(call STAMP,$(NUM_TABLES) $(SYNTH_DONT_USE))
+
+$(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt &: $(STAMPS)/synth.sum
+	rm -f $(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt
 	mkdir -p $(SYNTH_DIR)
 	env DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) NUM_TABLES=$(NUM_TABLES) \
 	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
@@ -81,7 +105,10 @@ WRITE_DEFS = for stage in $(1); do \
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_OUTLINE) $(FLOW_SCRIPTS)
+$(STAMPS)/floorplan.sum: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONSTRAINTS) $(FLOW_OUTLINE) $(FLOW_SCRIPTS) FORCE
+	$(call STAMP)
+
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(STAMPS)/floorplan.sum
 	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 	$(STOCK_FLOW) clean_floorplan
 	$(STOCK_FLOW) floorplan
@@ -89,10 +116,18 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2
 
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/timing_place.rpt
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(STAMPS)/place.sum: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS) FORCE
+	$(call STAMP)
+
+# The stock flow's do- targets run every step without comparing dates, so that
+# the floorplan is never redone from here. The netlist is written from the
+# placed database for the equivalence check.
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.v &: $(STAMPS)/place.sum
 	$(STOCK_FLOW) clean_place
-	$(STOCK_FLOW) place
+	$(STOCK_FLOW) do-place
 	$(call WRITE_DEFS,$(PLACE_STAGES))
+	ODB_FILE=$(FLOW_RESULTS)/3_place.odb VERILOG_FILE=$(FLOW_RESULTS)/3_place.v \
+	  $(PNR_CMD) $(FLOW_HOME)/scripts/write_verilog.tcl > $(FLOW_RESULTS)/3_place.v.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Timing, picture and floorplan check
@@ -128,3 +163,68 @@ check_floorplan_bad: $(FLOW_RESULTS)/3_place.odb
 	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/moved_pin.def flow/config.mk > $(FLOW_BUILD)/moved_pin.log 2>&1
 	grep -q 'FAIL pin side' $(FLOW_BUILD)/moved_pin.log
 	@echo "check_floorplan fails on a moved pin, as it must"
+
+# -----------------------------------------------------------------------------
+# Placed-design check
+# -----------------------------------------------------------------------------
+
+CHECK_MODES = func shift
+CHECK_ENV   = env PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR)
+CASES       = $(FLOW_BUILD)/cases
+
+# Layout on the placed database, then each mode's constraints
+check_placed: $(FLOW_RESULTS)/3_place.odb
+	status=0; \
+	$(CHECK_ENV) ODB_FILE=$< $(PNR_CMD) flow/check_placed.tcl || status=1; \
+	for mode in $(CHECK_MODES); do \
+	  $(CHECK_ENV) ODB_FILE=$< SDC_FILE=constraints/stubcomp_$$mode.sdc $(PNR_CMD) flow/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Each bad case must fail the check, with every text that its file lists after
+# "Fails with:". A constraint case is a sed script applied to a copy of all SDC
+# files, a layout case an edit of the placed database.
+SDC_CASES    = unbounded_reset missing_port empty_exception
+LAYOUT_CASES = macro_overlap macro_unlocked cell_overlap floating_supply
+
+define EXPECT_FAILURE
+	grep -q '^# Fails with: ' $(1)
+	sed -n 's/^# Fails with: //p' $(1) | while read -r text; do \
+	  grep -qF -- "$$text" $(2) || { echo "$(notdir $(1)) did not fail with: $$text"; exit 1; }; \
+	done
+	@echo "$(notdir $(1)) fails the check, as it must"
+endef
+
+check_placed_bad: $(SDC_CASES:%=sdc_case_%) $(LAYOUT_CASES:%=layout_case_%)
+
+sdc_case_%: $(FLOW_RESULTS)/3_place.odb
+	rm -rf $(CASES)/$*
+	mkdir -p $(CASES)/$*/constraints
+	for file in $(FLOW_CONSTRAINTS); do sed -f tests/cases/$*.sed $$file > $(CASES)/$*/$$file; done
+	cd $(CASES)/$* && ! $(CHECK_ENV) ODB_FILE=$< SDC_FILE=constraints/stubcomp_func.sdc \
+	  $(PNR_CMD) $(abspath flow/check_constraints.tcl) > check.log 2>&1
+	$(call EXPECT_FAILURE,tests/cases/$*.sed,$(CASES)/$*/check.log)
+
+layout_case_%: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(CASES)
+	ODB_FILE=$< CASE_ODB=$(abspath $(CASES))/$*.odb $(PNR_CMD) tests/cases/$*.tcl > $(CASES)/$*.edit.log 2>&1 \
+	  || { tail -5 $(CASES)/$*.edit.log; exit 1; }
+	! ODB_FILE=$(abspath $(CASES))/$*.odb $(PNR_CMD) flow/check_placed.tcl > $(CASES)/$*.log 2>&1
+	$(call EXPECT_FAILURE,tests/cases/$*.tcl,$(CASES)/$*.log)
+
+# -----------------------------------------------------------------------------
+# Equivalence and early sign-off
+# -----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+SIGNOFF_CONFIG ?= signoff/stubcomp.toml
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci-flow: synth floorplan place check_placed check_placed_bad check_floorplan check_floorplan_bad equiv early
