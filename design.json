@@ -5,6 +5,7 @@
     "rtl/stubcomp_clock_gate.sv",
     "rtl/stubcomp_sram.sv",
     "rtl/stubcomp_sync.sv",
+    "rtl/stubcomp_reset_mux.sv",
     "rtl/stubcomp_reset_sync.sv",
     "rtl/stubcomp_sequencer.sv",
     "rtl/stubcomp_lane.sv",

@@ -59,6 +59,7 @@ module stubcomp
   logic core_reset_q;
   logic access_busy;
   logic reset_owed;
+  logic core_gated_rst_n;
   logic core_rst_n;
   logic start_allowed;
 
@@ -89,8 +90,14 @@ module stubcomp
   // falls, and reset_owed falls only an edge after access_busy.
   assign start_allowed = core_sync_rst_n & core_rst_n;
 
-  assign core_rst_n = test_mode ? core_sync_rst_n
-                                : access_busy | (core_reset_q & ~reset_owed);
+  assign core_gated_rst_n = access_busy | (core_reset_q & ~reset_owed);
+
+  stubcomp_reset_mux u_core_reset_mux (
+    .functional_rst_n (core_gated_rst_n),
+    .test_rst_n       (core_sync_rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (core_rst_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Register port and file

@@ -38,6 +38,11 @@ module stubcomp_reset_sync #(
 
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_stage2;
+  stubcomp_reset_mux u_reset_mux (
+    .functional_rst_n (sync_stage2),
+    .test_rst_n       (rst_in_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (rst_out_n)
+  );
 
 endmodule
