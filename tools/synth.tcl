@@ -61,6 +61,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Instantiated clock gates stay, also where an enable looks constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Instantiated reset selects stay as single cells, so that the test path keeps
+# out of the functional reset logic
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+
 synthesize
 report_results
 
