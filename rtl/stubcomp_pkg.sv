@@ -12,12 +12,8 @@ package stubcomp_pkg;
   localparam int WORD_BITS        = 40;
   localparam int LEN_BITS         = 6;
   localparam int MAG_BITS         = 5;
-  localparam int FRAME_BITS       = 384;
-  localparam int HEADER_BITS      = 80;
   localparam int PAYLOAD_BITS     = 304;
   localparam int FRAME_WORDS      = 24;
-  localparam int CYCLES_PER_FRAME = 24;
-  localparam int MERGED_BITS      = NUM_LANES * WORD_BITS;
 
   // Cycle tag, carried beside the data of each pipeline stage
   typedef struct packed {
