@@ -48,12 +48,12 @@ Closed: the specification and interface, the design review table, the RTL at
 full size with NUM_TABLES set, the reference model and the 12-run bench (all
 pass, coverage and mutants in CI), the constraints of both modes, the flow
 through placement with its checks, equivalence of the placed netlist with the
-RTL, and early sign-off.
+RTL, early sign-off, and the scan shift and four-state reset simulations of the
+placed netlist.
 
-Open: the clock tree, routing, GDS and the whole sign-off in both modes; the
-scan shift and four-state simulations; RTL freeze; the ECO and the hand-off
-views. The drop order holds within a cycle only, since words of earlier cycles
-are already packed (design review R7). The cell count is above the estimate at
+Open: the clock tree, routing, GDS and the whole sign-off in both modes; RTL
+freeze; the ECO and the hand-off views. The drop order holds within a cycle
+only, since words of earlier cycles are already packed (design review R7). The cell count is above the estimate at
 every allowed table count (run 01).
 
 ## Build and test
@@ -75,6 +75,8 @@ early sign-off on the placed DEF. Other targets:
 | `make picture`, `make pin_table` | layout picture and pin order |
 | `make check_floorplan`, `make check_placed` | floorplan and placed-design checks |
 | `make equiv`, `make early` | equivalence and early sign-off |
+| `make scan_sim`, `make xsim`, `make xsim_netlist` | scan shift through every chain, four-state reset run of the RTL and of a netlist ([tools/README.rst](tools/README.rst)) |
+| `make hold_share` | share of cell area in hold buffers, from the DEF or netlist in `HOLD_DESIGN` |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs changes.
