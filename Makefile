@@ -8,7 +8,7 @@ BUILD      := build
 CONFIG     := signoff/stubcomp.toml
 THREADS    ?= 4
 
-.PHONY: all bench ci ci-signoff clean
+.PHONY: all bench ci ci-signoff ci-own clean
 
 all: place
 
@@ -49,8 +49,12 @@ hold_share_bad:
 # ------------------------------------------------------------------------------
 
 # The test command: the bench with coverage and mutants, then the flow through
-# placement with its checks, equivalence and early sign-off
-ci: ci-signoff ci-flow
+# placement with its checks, equivalence and early sign-off, then the own
+# simulations and the hold share on the placed design, each with its bad case
+ci: ci-signoff ci-flow ci-own
+
+ci-own: ci-flow
+	$(MAKE) --no-print-directory scan_sim scan_sim_bad xsim xsim_bad xsim_netlist hold_share hold_share_bad
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
