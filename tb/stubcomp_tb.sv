@@ -12,6 +12,7 @@ interface stubcomp_tb_if;
   logic        reg_clk;
   logic        rst_n;
   logic        reg_rst_n;
+  logic        test_mode;
   stub_set_t   stub_pins;
   logic        stub_strobe;
   logic [15:0] frame_data;
@@ -1004,7 +1005,7 @@ module stubcomp_tb;
     .reg_ack     (pins.reg_ack),
     .reg_rdata   (pins.reg_rdata),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (pins.test_mode),
     .scan_in     (9'b0),
     .scan_out    (scan_out)
   );
@@ -1018,6 +1019,7 @@ module stubcomp_tb;
     pins.reg_clk     = 0;
     pins.rst_n       = 0;
     pins.reg_rst_n   = 0;
+    pins.test_mode   = 0;
     pins.stub_pins   = '0;
     pins.stub_strobe = 0;
     pins.reg_req     = 0;

@@ -362,27 +362,28 @@
       expect_header(base, 0, 8, "r1_first_cycle_escape");
     endtask
 
-    // Suffix length steps 0, 1, 2, 3 on lane 2, with each threshold hit
-    // exactly (no raise) and by one more (raise); lane 4 reaches the long
-    // form at suffix length 1. Each lane has a frame of its own.
+    // Suffix length steps 0, 1, 2, 3 on each lane in turn, with each
+    // threshold hit exactly (no raise) and by one more (raise); lane 4 reaches
+    // the long form at suffix length 1. Each sequence has a frame of its own.
     task automatic case_suffix_ladder();
       int ladder    [CROSSINGS] = '{4, 3, -7, 12, -13, 23, -20, 1};
       int long_form [CROSSINGS] = '{-5, 0, 17, 0, -16, 0, 9, 0};
       int base = headers.size();
       $display("CASE suffix_ladder");
-      for (int f = 0; f < 3; f++) begin
+      for (int f = 0; f < LANES + 2; f++) begin
         stimulus_frame frame = empty_frame();
         for (int x = 0; x < CROSSINGS; x++)
-          case (f)
-            0: frame.stub[3 * x][2]     = bend_stub(2, 0, ladder[x]);
-            1: frame.stub[3 * x + 1][4] = bend_stub(4, 1, long_form[x]);
-            2: frame.stub[3 * x + 2][6] = bend_stub(6, 0, (x % 2 == 0) ? 6 : -6);
-          endcase
+          if (f < LANES)
+            frame.stub[3 * x][f] = bend_stub(f, 0, ladder[x]);
+          else if (f == LANES)
+            frame.stub[3 * x + 1][4] = bend_stub(4, 1, long_form[x]);
+          else
+            frame.stub[3 * x + 2][6] = bend_stub(6, 0, (x % 2 == 0) ? 6 : -6);
         stimulus.push_back(frame);
       end
       start_block(8'hFF, 1, 0);
       stop_block();
-      expect_no_drops(base, 3, "suffix_ladder");
+      expect_no_drops(base, LANES + 2, "suffix_ladder");
     endtask
 
     // C5: an in-window symbol whose entry has length 0, or a reserved length,
@@ -495,6 +496,39 @@
       expect_no_drops(base, 10, "window_corners");
     endtask
 
+    // Every table with 12-bit codes whose value bits are 0 in one pass and 1
+    // in the other, for every symbol that can be in-window and the escape
+    task automatic case_long_codes();
+      bit [15:0] stubs[$];
+      bit [15:0] entries [CODE_ENTRIES];
+      $display("CASE long_codes");
+
+      // Zone 46 gives symbols 0 to 15, zone 47 symbols -1 to -15
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_window(lane, 46 * 8, window_entry(-8, 0, 15, 0));
+        set_window(lane, 47 * 8, window_entry(7, 0, 15, 0));
+      end
+      for (int bend = -8; bend <= 7; bend++)
+        stubs.push_back(make_stub({6'd46, 2'(bend)}, bend, 0));
+      for (int bend = -8; bend <= 6; bend++)
+        stubs.push_back(make_stub({6'd47, 2'(bend)}, bend, 0));
+      stubs.push_back(bend_stub(7, 0, 5));
+
+      for (int pass = 0; pass < 2; pass++)
+        for (int t = 0; t < num_tables; t++) begin
+          int base = headers.size();
+          for (int e = 0; e < CODE_ENTRIES; e++) begin
+            bit [11:0] value = 12'(e | (t << 6));
+            entries[e] = code_entry(12, pass ? ~value : value);
+          end
+          set_code_table(t, entries);
+          sparse_frames(stubs, 8, LANES);
+          start_block(8'hFF, 1, t);
+          stop_block();
+          expect_no_drops(base, 4, $sformatf("long_codes table %0d pass %0d", t, pass));
+        end
+    endtask
+
     task automatic test_escape();
       bit [15:0] entries [CODE_ENTRIES];
       setup_escape_windows(2);
@@ -507,6 +541,7 @@
       case_reserved_escape_length();
       case_empty_tables();
       case_window_corners();
+      case_long_codes();
       check_counters("escape");
     endtask
 
@@ -514,12 +549,14 @@
     // budget: table choice from the encoded fill
     // ===========================================================================
 
-    // Encoded lengths of a frame's crossings under the current configuration
+    // Encoded lengths of a frame's crossings under the current configuration,
+    // started as start_block does, without override
     function automatic void crossing_lengths(stimulus_frame frame, output int lengths [CROSSINGS]);
       stubcomp_model scratch = new(num_tables);
       stub_set_t     stubs;
       scratch.cfg        = model.cfg.copy();
       scratch.cfg.enable      = 1;
+      scratch.cfg.override    = 0;
       scratch.cfg.lane_enable = '1;
       scratch.state      = SEQ_WAIT;
       for (int c = 0; c < FRAME_CYCLES; c++)
@@ -552,17 +589,14 @@
         write_register(8'(REG_THRESHOLD0 + i), 16'(values[i]));
     endtask
 
-    // The last word of crossing n-1 decides the table of crossing n+1
-    task automatic case_budget_flip(int n, bit overflow);
-      stimulus_frame frame;
-      int            lengths [CROSSINGS];
-      int            values  [MAX_TABLES];
-      int            tables  [CROSSINGS];
-      int            fill = 0;
-      int            base;
-      $display("CASE budget_flip crossing %0d%s", n, overflow ? " with drops" : "");
+    // THRESHOLD1 at the fill of crossings 0 to n-1, and one above it
+    task automatic expect_flip(stimulus_frame frame, int n, string what, output int base);
+      int lengths [CROSSINGS];
+      int values  [MAX_TABLES];
+      int tables  [CROSSINGS];
+      int fill = 0;
+      int short_base;
 
-      frame = crossing_frame(0, n - 1, overflow ? 8 : 2);
       foreach (values[i])
         values[i] = 16'hFFFF;
       set_threshold_list(values);
@@ -579,20 +613,51 @@
       stop_block();
       foreach (tables[x])
         tables[x] = (x > n) ? 1 : 0;
-      expect_tables(base, tables, "budget_flip reached");
-      if (overflow && base < headers.size() && headers[base].dropped == 0)
-        fail("budget_flip: the case was meant to drop words");
+      expect_tables(base, tables, {what, " reached"});
 
       // One bit short: table 0 throughout
       values[1] = fill + 1;
       set_threshold_list(values);
-      base = headers.size();
+      short_base = headers.size();
       stimulus.push_back(frame);
       start_block(8'hFF);
       stop_block();
       foreach (tables[x])
         tables[x] = 0;
-      expect_tables(base, tables, "budget_flip short");
+      expect_tables(short_base, tables, {what, " short"});
+    endtask
+
+    // The last word of crossing n-1 decides the table of crossing n+1
+    task automatic case_budget_flip(int n, bit overflow);
+      int base;
+      $display("CASE budget_flip crossing %0d%s", n, overflow ? " with drops" : "");
+      expect_flip(crossing_frame(0, n - 1, overflow ? 8 : 2), n, "budget_flip", base);
+      if (overflow && base < headers.size() && headers[base].dropped == 0)
+        fail("budget_flip: the case was meant to drop words");
+    endtask
+
+    // Six 40-bit escapes in the first cycle of crossing 0, on lanes 0, 1, 3,
+    // 4, 6 and 7, so that the crossing length adds large values of
+    // neighbouring lanes
+    task automatic case_budget_long_words();
+      stimulus_frame frame = empty_frame();
+      bit [15:0]     entries [CODE_ENTRIES];
+      int            lengths [CROSSINGS];
+      int            base;
+      $display("CASE budget_long_words");
+
+      minimal_table(entries);
+      entries[ESCAPE_ENTRY] = code_entry(12, 12'h800);
+      set_code_table(0, entries);
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane % 3 != 2) begin
+          set_window(lane, 50 * 8 + 1, window_entry(-16, 0, 0, 0));
+          frame.stub[0][lane] = make_stub({6'd50, 2'(lane)}, lane - 8, 1);
+        end
+      crossing_lengths(frame, lengths);
+      if (lengths[0] != 6 * 40)
+        fail($sformatf("bench: budget_long_words crossing 0 has %0d bits, not 240", lengths[0]));
+      expect_flip(frame, 1, "budget_long_words", base);
     endtask
 
     // Words of crossing n do not count for crossing n+1
@@ -769,6 +834,7 @@
       case_budget_settings();
       case_budget_gap();
       case_budget_running_change();
+      case_budget_long_words();
       check_counters("budget");
     endtask
 
@@ -872,7 +938,9 @@
     endtask
 
     // Every entry of every table takes its own value, so a write that lands
-    // on another entry shows up in the readback
+    // on another entry shows up in the readback. A stray write is hidden when
+    // the table it hit is written later, so table 0 is written once more and
+    // every table read again.
     task automatic case_code_table_readback();
       $display("CASE code_table_readback");
       for (int t = 0; t < num_tables; t++) begin
@@ -880,12 +948,21 @@
         for (int e = 0; e < 64; e++)
           write_register(REG_CODE_DATA, {4'(e % 13 + 1), 4'(t), 8'(e * 7 + t)});
       end
-      for (int t = 0; t < num_tables; t++) begin
-        write_register(REG_CODE_ADDR, 16'(t << 6));
-        for (int e = 0; e < 64; e++)
-          check_register(REG_CODE_DATA, $sformatf("table %0d entry %0d readback", t, e));
+
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          write_register(REG_CODE_ADDR, 16'h0000);
+          for (int e = 0; e < 64; e++)
+            write_register(REG_CODE_DATA, {4'(e % 11 + 2), 4'hF, 8'(e * 5 + 3)});
+        end
+        for (int t = 0; t < num_tables; t++) begin
+          write_register(REG_CODE_ADDR, 16'(t << 6));
+          for (int e = 0; e < 64; e++)
+            check_register(REG_CODE_DATA, $sformatf("table %0d entry %0d readback%s", t, e,
+                                                    round ? " after table 0 again" : ""));
+        end
+        check_register(REG_CODE_ADDR, "CODE_ADDR after the readback");
       end
-      check_register(REG_CODE_ADDR, "CODE_ADDR after the readback");
     endtask
 
     task automatic case_access_errors();
@@ -1019,6 +1096,8 @@
     // R4, R6: a window write with rst_n at each core cycle around it. The
     // write lands once: at its entry when the core took it before the reset,
     // at lane 0 entry 0 (the address register's reset value) when it waited.
+    // A pulse that ends while the write is under way still resets the core
+    // after it, so CONTROL reads 0 afterwards.
     task automatic case_r4_table_write_sweep(int lane);
       bit [15:0]   zero_entry;
       bit [15:0]   data;
@@ -1039,8 +1118,10 @@
         if (value == zero_entry)
           value = value ^ 16'h3030;
 
+        write_register(REG_CONTROL, 16'h0F1E);
         port_transfer(1, REG_SRAM_ADDR, 16'({3'(lane), 9'(entry)}), data, done);
         transfer_with_core_reset(1, REG_SRAM_DATA, value, delay, data);
+        check_register(REG_CONTROL, $sformatf("r4 delay %0d: CONTROL after rst_n", delay));
         read_window(lane, entry, at_entry);
         read_window(0, 0, at_zero);
 
@@ -1126,6 +1207,37 @@
       check_counters("after traffic resets");
     endtask
 
+    // In test mode rst_n bypasses the synchronizer and the wait for an
+    // access, so it clears the frame outputs before the next clk edge
+    task automatic case_test_mode_core_reset();
+      longint limit = pins.cycle + 1000;
+      $display("CASE test_mode_core_reset");
+      start_block(8'hFF);
+      send_frames(3, 60, 0);
+      while (capture_index != FRAME_WORDS / 2) begin
+        clk_step();
+        if (pins.cycle > limit) begin
+          fail("bench: test_mode_core_reset found no frame to stop");
+          return;
+        end
+      end
+
+      pins.test_mode = 1;
+      fork
+        core_reset(4);
+        begin
+          wait (pins.rst_n === 1'b0);
+          #(0.5);
+          if (pins.frame_valid !== 1'b0 || pins.frame_start !== 1'b0 || pins.frame_data !== 16'h0000)
+            fail($sformatf("test mode: frame_valid %b, frame_start %b, frame_data %04h after rst_n fell",
+                           pins.frame_valid, pins.frame_start, pins.frame_data));
+        end
+      join
+      wait_cycles(4);
+      pins.test_mode = 0;
+      check_register(REG_CONTROL, "CONTROL after rst_n in test mode");
+    endtask
+
     task automatic check_window_lane(int lane, string what);
       bit done;
       bit [15:0] data;
@@ -1171,6 +1283,7 @@
       case_r4_table_write_sweep(6);
       case_r4_counter_read_sweep();
       case_c3_traffic_resets();
+      case_test_mode_core_reset();
 
       $display("CASE r6_window_readback");
       check_window_lane(6, "lane 6 after resets");
@@ -1310,6 +1423,62 @@
         fail("c4 sweep did not cover both outcomes");
     endtask
 
+    // A THRESHOLD1 write with reg_rst_n falling a number of clk cycles after
+    // the core has sampled the request, with test_mode low or high
+    task automatic port_reset_write(bit direct, int delay, sweep_record record);
+      bit [15:0] old_value = 16'h0F0F;
+      bit [15:0] new_value = 16'hF0F0;
+      bit [15:0] data;
+      bit        done;
+
+      write_register(8'(REG_THRESHOLD0 + 1), old_value);
+      pins.test_mode = direct;
+      fork
+        port_transfer(1, 8'(REG_THRESHOLD0 + 1), new_value, data, done);
+        begin
+          wait (pins.reg_req === 1'b1);
+          @(posedge pins.reg_clk);
+          @(posedge pins.clk);
+          repeat (delay + 1) clk_step();
+          pins.reg_rst_n = 0;
+          port_abort     = 1;
+        end
+      join
+      repeat (4) @(negedge pins.reg_clk);
+      pins.reg_rst_n = 1;
+      port_abort     = 0;
+      repeat (3) @(negedge pins.reg_clk);
+      pins.test_mode = 0;
+
+      read_register(8'(REG_THRESHOLD0 + 1), data);
+      if (data != old_value && data != new_value)
+        fail($sformatf("port_reset_write delay %0d%s: THRESHOLD1 holds %04h", delay,
+                       direct ? " in test mode" : "", data));
+      record.add((data == new_value) ? "N" : "O");
+      model.cfg.threshold[1] = data;
+    endtask
+
+    // The core side of the port reset acts at the second clk edge after
+    // reg_rst_n falls, and at once in test mode. A write that lands with the
+    // reset at delay d therefore lands in test mode with it at d + 2, and
+    // only then.
+    task automatic case_test_mode_port_reset();
+      sweep_record functional = new();
+      sweep_record direct     = new();
+      $display("CASE test_mode_port_reset");
+      for (int delay = 0; delay <= 8; delay++) begin
+        port_reset_write(0, delay, functional);
+        port_reset_write(1, delay + 2, direct);
+      end
+
+      $display("port reset outcomes by delay (O old, N new): %s, in test mode two cycles later: %s",
+               functional.letters, direct.letters);
+      if (direct.letters != functional.letters)
+        fail("test_mode_port_reset: the outcomes in test mode are not those two cycles earlier without it");
+      if (functional.count("N") == 0 || functional.count("O") == 0)
+        fail("test_mode_port_reset sweep did not cover both outcomes");
+    endtask
+
     task automatic test_port_reset();
       bit [15:0] data;
       bit        done;
@@ -1339,6 +1508,7 @@
       case_access_after_port_reset();
       if (num_tables > 2)
         case_c4_threshold_write_sweep();
+      case_test_mode_port_reset();
       check_counters("port_reset");
     endtask
 
