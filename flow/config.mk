@@ -77,6 +77,33 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-# The cells' fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE  = 8
-export HOLD_SLACK_MARGIN = 0.1
+# The cells' fanout limit of 8 binds the tree too. No buffer distance is set,
+# because one of 160 to 200 um repeated the root from the clk pin so often
+# that the tree grew from 11 to over 20 levels, with 0.5 to 0.7 ns more
+# insertion delay.
+export CTS_CLUSTER_SIZE       = 8
+export HOLD_SLACK_MARGIN      = 0.1
+
+# Port delays count from the tree's mean arrival, so the constraints are read
+# again after the tree and only then is timing repaired (flow/cts.tcl). From
+# there on, repair also times shift mode (flow/modes.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/cts.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+export SHIFT_SDC_FILE         = constraints/stubcomp_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The repairs after global routing time both modes again
+export PRE_GLOBAL_ROUTE_TCL = flow/modes.tcl
+
+# Antennas are repaired once after global routing, with a margin on the ratio,
+# so that the detailed router rarely has to run again for them.
+export SKIP_ANTENNA_REPAIR          = 1
+export POST_GLOBAL_ROUTE_TCL        = flow/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Decap cells break the Metal1 spacing rules, so only fill cells are used
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -42,7 +42,13 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block $keep_x $keep_y [$die xMax] [$die yMax]
 
 # Routing obstructions, the supply layer included
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x0 $notch_y0 $notch_x1 $notch_y1
+# The frame pins end on the notch edge, and a pin that touches an obstruction
+# is a short to the router. Each obstruction therefore starts one spacing of
+# its layer inside the notch, which still keeps every wire out of it.
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+  set layer   [$tech findLayer $name]
+  set spacing [$layer getSpacing]
+  odb::dbObstruction_create $block $layer \
+    [expr {$notch_x0 + $spacing}] [expr {$notch_y0 + $spacing}] $notch_x1 $notch_y1
 }
 puts "notch: $cut rows cut at x [expr {double($keep_x) / $units}] um, keep-out above y [expr {double($keep_y) / $units}] um"

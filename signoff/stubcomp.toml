@@ -6,6 +6,11 @@
 include = "signoff/stubcomp.limits.toml"
 design  = "design.json"
 
+[files]
+synth = "build/flow/synth/stubcomp.v"
+def   = "build/flow/results/ihp-sg13g2/stubcomp/base/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/stubcomp/base/6_final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
