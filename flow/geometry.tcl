@@ -29,20 +29,18 @@ proc floorplan_geometry {} {
   dict set geometry core_notch_x [expr {$notch_x - $margin_x}]
   dict set geometry core_notch_y [expr {$notch_y - $margin_y}]
 
-  # Four SRAMs and four equal gaps across the west part, the last gap facing the east part
-  set west_width [expr {[dict get $geometry core_notch_x] - [dict get $geometry core_x0]}]
-  set gap [expr {($west_width - 4 * [dict get $geometry sram_width]) / 4.0}]
-  if {$gap < 0} {
-    error "the west part is [format %.1f $west_width] um wide, narrower than four SRAMs"
-  }
-  # The column pitch is a whole number of 151.2 um, twice the strap pitch and a
-  # whole number of sites, so that every SRAM edge lies at one of two places in
-  # the strap period and the grid can keep its straps clear of them all.
+  # Four SRAM columns across the west part, with at least 20 um left between
+  # the last column and the east part. The column pitch is a whole number of
+  # 151.2 um, twice the strap pitch and a whole number of sites, so that every
+  # SRAM edge lies at one of two places in the strap period and the grid can
+  # keep its straps clear of them all.
+  set west_width  [expr {[dict get $geometry core_notch_x] - [dict get $geometry core_x0]}]
+  set sram_width  [dict get $geometry sram_width]
   set column_step 151.2
-  set pitch [expr {floor(([dict get $geometry sram_width] + $gap) / $column_step) * $column_step}]
-  set gap [expr {$pitch - [dict get $geometry sram_width]}]
+  set pitch [expr {floor(($west_width - $sram_width - 20.0) / 3.0 / $column_step) * $column_step}]
+  set gap   [expr {$pitch - $sram_width}]
   if {$gap < 40.0} {
-    error "the SRAM columns leave [format %.1f $gap] um between them, less than 40 um"
+    error "the west part is [format %.1f $west_width] um wide and leaves [format %.1f $gap] um between SRAM columns, less than 40 um"
   }
   dict set geometry sram_gap $gap
   dict set geometry sram_pitch [expr {[dict get $geometry sram_width] + $gap}]

@@ -32,7 +32,9 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.50)
     parser.add_argument("--aspect", type=float, default=1.7)
     parser.add_argument("--notch-share", type=float, default=0.20)
-    parser.add_argument("--growth", type=float, default=0.20,
+    # The first routed layout (run 05) grew by 8% from the scanned netlist,
+    # through the clock tree, repair, antenna diodes and taps
+    parser.add_argument("--growth", type=float, default=0.08,
                         help="clock tree and repair, as a share of cell area after scan")
     parser.add_argument("--scan-flop", default="sg13g2_sdfrbp_1")
     parser.add_argument("--margin", type=float, default=10.08)
