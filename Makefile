@@ -8,7 +8,7 @@ BUILD      := build
 CONFIG     := signoff/stubcomp.toml
 THREADS    ?= 4
 
-.PHONY: all bench ci ci-signoff ci-own clean
+.PHONY: all bench ci ci-signoff ci-own feeds signoff clean
 
 all: place
 
@@ -58,6 +58,35 @@ ci-own: ci-flow
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_LOG   = $(BUILD)/signoff.log
+
+# Feed points where the chip's TopMetal2 is assumed to cross the block's
+# TopMetal1 straps; committed, and renewed here from the final layout
+feeds: $(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF) signoff/stubcomp.feeds.toml
+	git diff --quiet -- signoff/stubcomp.feeds.toml || \
+	  { echo "signoff/stubcomp.feeds.toml differs from the final layout's: commit it"; exit 1; }
+
+# Rebuilds the block to GDS, runs the whole sign-off and the own checks on the
+# final layout, and prints each verdict. Every check runs, and the target
+# fails at the end if any of them failed.
+signoff: gds feeds
+	status=0; \
+	signoff run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	python3 scripts/check_floorplan.py $(FINAL_DEF) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock_report || status=1; \
+	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xsim xsim_netlist RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	grep -E '^SIGNOFF ' $(SIGNOFF_LOG); \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -107,3 +107,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Decap cells break the Metal1 spacing rules, so only fill cells are used
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Metal fill on Metal1 to TopMetal1 for the density rules. TopMetal2 is the
+# chip's and gets none: the platform sets its own rules after this file, so
+# flow/route.mk passes the block's (scripts/fill_config.py) on the command line.
+export USE_FILL = 1

@@ -77,9 +77,13 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_RESULTS)/5_1_g
 # holds the cells' and the SRAMs' layouts.
 gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_REPORTS)/clock_tree_route.rpt
 
-$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/5_route.odb
+# Metal fill follows the platform's rules on the block's own layers
+$(FLOW_BUILD)/fill.json: $(PLATFORM_DIR)/fill.json scripts/fill_config.py
+	python3 scripts/fill_config.py $< $@
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/fill.json
 	rm -f $(FLOW_RESULTS)/6_*
-	$(STOCK_FLOW) do-finish
+	$(STOCK_FLOW) FILL_CONFIG=$(abspath $(FLOW_BUILD)/fill.json) do-finish
 	$(STOCK_FLOW) do-gds
 
 picture_route: $(FLOW_REPORTS)/stubcomp_route.png

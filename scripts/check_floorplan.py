@@ -204,7 +204,9 @@ def main():
                                                " ".join(sorted(pin_layers))))
     report(supply <= set(SUPPLY_LAYERS) and {"Metal5", "TopMetal1"} <= supply, "grid layers",
            "supply wires on %s" % " ".join(sorted(supply)))
-    report("TopMetal2" not in text, "grid layers", "TopMetal2 unused" if "TopMetal2" not in text else "TopMetal2 is used")
+    # Rule definitions name every layer, so only shapes on TopMetal2 count
+    top_shapes = re.search(r"(LAYER|ROUTED|NEW|RECT)\s+TopMetal2\s+(\(|\d|RECT)", text)
+    report(not top_shapes, "grid layers", "TopMetal2 unused" if not top_shapes else "TopMetal2 is used")
 
     # Scan
     plain_flops = [n for n, (m, _, _) in components.items() if re.match(r"sg13g2_dfrbp", m)]
@@ -218,7 +220,9 @@ def check_chains(text, components, unstitched):
     ports = {}
     for item in section(text, "NETS"):
         name = plain(item.split()[0])
-        members = [(plain(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
+        # Connections come before the first '+'; routed wires follow it
+        connections = item.split("+", 1)[0]
+        members = [(plain(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         nets[name] = members
         for owner, pin in members:
             if owner == "PIN":
@@ -271,7 +275,7 @@ def check_chains(text, components, unstitched):
                     ends.append(plain(pin))
                 elif pin == "SCD":
                     loads.append(owner)
-                elif pin == "A" and components[owner][0].startswith(("sg13g2_buf", "sg13g2_inv")):
+                elif pin == "A" and components[owner][0].startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
                     queue.append(pin_net.get((owner, "X"), pin_net.get((owner, "Y"))))
         return loads, ends
 

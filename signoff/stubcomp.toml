@@ -3,7 +3,7 @@
 # Sign-off configuration of the stub compressor
 # ------------------------------------------------------------------------------
 
-include = "signoff/stubcomp.limits.toml"
+include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml"]
 design  = "design.json"
 
 [files]
