@@ -112,3 +112,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # chip's and gets none: the platform sets its own rules after this file, so
 # flow/route.mk passes the block's (scripts/fill_config.py) on the command line.
 export USE_FILL = 1
+export POST_DENSITY_FILL_TCL = flow/notch_fill.tcl
