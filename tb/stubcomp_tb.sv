@@ -925,7 +925,7 @@ module stubcomp_tb;
       loaded_frames      = 0;
       loaded_stubs       = 0;
       table_tolerance    = 0;
-      ignore_until       = 4;
+      ignore_until       = 3;
       capture_index      = -1;
       reg_active         = 0;
       port_abort         = 0;
@@ -944,7 +944,7 @@ module stubcomp_tb;
     task automatic run();
       bit [15:0] id;
 
-      // Both resets low from the start
+      // Release of both resets
       repeat (20) @(negedge pins.clk);
       pins.rst_n = 1;
       repeat (4) @(negedge pins.reg_clk);
@@ -1017,8 +1017,8 @@ module stubcomp_tb;
   initial begin
     pins.clk         = 0;
     pins.reg_clk     = 0;
-    pins.rst_n       = 0;
-    pins.reg_rst_n   = 0;
+    pins.rst_n       = 1;
+    pins.reg_rst_n   = 1;
     pins.test_mode   = 0;
     pins.stub_pins   = '0;
     pins.stub_strobe = 0;
@@ -1028,6 +1028,14 @@ module stubcomp_tb;
     pins.reg_wdata   = '0;
     pins.cycle       = 0;
     bench            = new(pins);
+
+    // The resets fall a few ps after time 0, before the first clock edge, and
+    // the monitors start there. A netlist run starts from random values, where
+    // a reset held low from time 0 gives the flops no edge to act on, and a
+    // clock set to 0 at time 0 can give the monitors a false edge.
+    #0.005;
+    pins.rst_n       = 0;
+    pins.reg_rst_n   = 0;
     pins.started     = 1;
     fork
       bench.port_master();
