@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 02: Metal5 straps in the core grid
-=====================================
+======================================
 
 The first grid with Metal5 horizontal straps across the core stopped at the
 floorplan with unrepaired channels.

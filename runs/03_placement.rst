@@ -26,17 +26,17 @@ still reached every register in functional mode. Each bypass is now one
 multiplexer cell behind a wrapper, kept by synthesis (commits a987afc and
 f61a1ab).
 
-==========================================  ========  ========
-Figure                                      Run 03    Run 04
-==========================================  ========  ========
-setup WNS, func, slow corner (ns)           +0.49     +0.88
-setup TNS (ns)                              0.00      0.00
-hold WNS before the clock tree (ns)         -0.35     -0.34
-worst register-to-register path             SRAM read SRAM read
-cells after synthesis                       39,963    40,022
-utilization of the L-shaped core            45.5%     45.4%
-``rst_n`` reaches only its synchronizer     no        yes
-==========================================  ========  ========
+==========================================  ==========  ==========
+Figure                                      Run 03      Run 04
+==========================================  ==========  ==========
+setup WNS, func, slow corner (ns)           +0.49       +0.88
+setup TNS (ns)                              0.00        0.00
+hold WNS before the clock tree (ns)         -0.35       -0.34
+worst register-to-register path             SRAM read   SRAM read
+cells after synthesis                       39,963      40,022
+utilization of the L-shaped core            45.5%       45.4%
+``rst_n`` reaches only its synchronizer     no          yes
+==========================================  ==========  ==========
 
 The target for this stage, placed slow-corner WNS no worse than -0.42 ns
 (5% of the period), is met with +0.88 ns. The worst register path is the
@@ -46,5 +46,7 @@ clock tree. The floorplan check (``scripts/check_floorplan.py``) gave 11
 passed, 0 failed; the placed-design checks 14 passed, 0 failed; equivalence
 of the placed netlist with the RTL passed in 14 s; early sign-off gave
 SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed.
+
+The placed layout of run 04 is pictured in ``doc/images/stubcomp_place.png``.
 
 Not run: the clock tree, routing, extraction and the whole sign-off.

@@ -1,0 +1,26 @@
+=====================================
+RTL freeze
+=====================================
+
+The RTL is frozen at commit 0b3a3e9 (the last commit that changed ``rtl/``
+or ``design.json``). Later RTL changes need a reason from a report, a review
+or a failing test, and each is recorded here.
+
+The outline is derived from the synthesis at that commit by
+``scripts/outline.py`` (1.7:1 rectangle, northeast fifth cut out, 50% of the
+L-shaped core after an allowance of 8% for the clock tree and repair). The
+outline below is the one of runs 06 and 07.
+
+==================================  ==============================
+Figure                              Value
+==================================  ==============================
+die                                 2185.92 x 1296.54 um
+core bounding box                   2165.76 x 1273.86 um, from (10.08, 11.34)
+notch (die)                         968.64 x 570.78 um, from (1217.28, 725.76)
+L-shaped core area                  2,205,995 um2
+utilization of the L core, routed   49.7% (``scripts/check_floorplan.py``)
+cells after synthesis               40,022 with NUM_TABLES = 2
+==================================  ==============================
+
+The utilization counts standard cells, taps, antenna diodes and the eight
+SRAMs over the L-shaped core, without fill cells, on the final DEF of run 06.

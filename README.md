@@ -10,51 +10,60 @@ When a frame has no room, the largest bends of a cycle are dropped first and
 counted. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Placed layout, run 04](doc/images/stubcomp_place.png)
+![Routed layout, run 06](doc/images/stubcomp_route.png)
 
-The picture is the detailed placement of run 04 (commit f61a1ab): the L-shaped
-core with the notch at the northeast for the link serializer, the two SRAM rows
-facing the band between them, stub pins on the west edge and the register port,
-clocks and scan on the south edge.
+The picture is the routed layout of run 06 (commit 157c2ab): the L-shaped core
+with the notch at the northeast for the link serializer, the two SRAM rows facing
+the band between them, stub pins on the west edge, frame pins on the notch's
+inner edges, and the register port, clocks and scan on the south edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the layout flow
-through detailed placement are in place; the clock tree, routing and the whole
-sign-off run have not been made yet, so no item of the final sign-off is
-claimed. The figures below come from commit f61a1ab unless a row names another
-run.
+The block is **not signed off**. The RTL is frozen at commit 0b3a3e9
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The whole sign-off was run once on
+the routed layout (run 06, commit 157c2ab): every check that finished passed
+except the gate-level simulation, which failed on a testbench start-up check
+fixed since (commit c4e2d20, then 24 of 24 runs passed with `--only gatesim`).
+The kit's DRC deck had not finished when the results were recorded, so `drc`
+stands in [signoff/pending](signoff/pending). The figures below come from run 06
+unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 at sign-off | placed WNS +0.88 ns, TNS 0 (ideal clocks) | run 04 |
-| Register-port clock | 10 MHz, asynchronous | constrained, crossings bounded | early sign-off, run 04 |
-| Setup / hold uncertainty | 250 ps / 50 ps | in the constraints of both modes | early sign-off `sdc` |
-| Port delays | stubs 3.75 ns, frames 2.9 ns, register port 50 ns | in the constraints; not yet timed on a routed layout | early sign-off `sdc` |
-| Hold, fast corner | >= 0 | -0.34 ns before the clock tree, not repaired yet | run 04 |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +0.745 ns, TNS 0, func; shift over +6 ns | run 06, `slack` |
+| Hold, fast corner | >= 0 | +0.061 ns, func and shift | run 06, `slack` |
+| Register-port clock | 10 MHz, asynchronous | crossings listed and bounded | run 06, `crossings`, `constrained` |
+| Setup / hold uncertainty | 250 ps / 50 ps | in the constraints of both modes | run 06, `sdc` |
+| Port delays | stubs 3.75 ns, frames 2.9 ns, register port 50 ns | met from the mean clock arrival | run 06, `sdc`, `slack` |
+| Port registers near the mean arrival | within 300 ps | stub 0.05, frame 0.02, register 0.01 ns (slow) | run 06, `clocks`, clock report |
+| Modes | func and scan shift at 25 MHz | both timed at every corner | run 06, `corners` |
+| Full scan, clock gate per lane | every flop | 9 chains, 5,375 flops, shift simulation passes | run 06, scan simulation |
 | Throughput | 24 stubs per crossing | 24 | bench `workload` |
 | First frame word after last stub | <= 14 cycles | 11 | bench `workload` |
 | Table for crossing n+1 counts words up to n-1 | exact | checked in every frame | bench `budget` |
-| Cells | about 33,000 (estimate) | 40,022 with NUM_TABLES = 2 | run 01, run 04 |
-| Utilization at RTL freeze | 50% | 45.4% at placement, no freeze yet | run 04 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing set | floorplan check |
-| Grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps | run 02 |
-| Static IR drop | 3% per rail | 0.46% (estimate, vectorless, four tables) | run 02 |
-| Hold buffers | < 8% of cell area | not measured, no clock tree yet | |
-| Scan | full scan, clock gate per lane | 9 chains, every flop scanned | floorplan check |
+| Cells | about 33,000 (estimate) | 40,022 with NUM_TABLES = 2 | run 01 |
+| Utilization at RTL freeze | 50% | 49.7% of the L-shaped core | run 06, floorplan check |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 | run 06, `routing` |
+| Grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps | run 06, `grid` |
+| Static IR drop | 3% per rail | 0.06% (VSS), 0.05% (VDD) at 34.0 mW | run 06, `ir`, `power` |
+| Hold buffers | < 8% of cell area | 0.62% | run 06, hold share |
+| DRC, LVS | clean, no waiver | LVS clean; DRC not finished | runs 06 and 07 |
 | Kit update ECO | no banned cell, all targets | not started | |
 
-Closed: the specification and interface, the design review table, the RTL at
-full size with NUM_TABLES set, the reference model and the 12-run bench (all
-pass, coverage and mutants in CI), the constraints of both modes, the flow
-through placement with its checks, equivalence of the placed netlist with the
-RTL, early sign-off, and the scan shift and four-state reset simulations of the
-placed netlist.
+Closed: the specification, interface and design review table; the RTL at full
+size with NUM_TABLES set, frozen; the reference model and the 12-run bench (all
+pass, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20); the
+constraints of both modes; the flow from synthesis to GDS with scan, clock tree,
+routing, antenna repair and fill; every sign-off check but `drc` on run 06, and
+gatesim after the bench fix; the own checks (utilization, hold share, clock
+report, scan shift and four-state simulations).
 
-Open: the clock tree, routing, GDS and the whole sign-off in both modes; RTL
-freeze; the ECO and the hand-off views. The drop order holds within a cycle
-only, since words of earlier cycles are already packed (design review R7). The cell count is above the estimate at
-every allowed table count (run 01).
+Open: the kit's DRC verdict on the final layout; a whole sign-off run at the
+current commit (the metal fill was taken out of the notch and the bench fixed
+after run 06); the kit update ECO and the hand-off views. The drop order holds
+within a cycle only, since words of earlier cycles are already packed (design
+review R7). The cell count is above the estimate at every allowed table count
+(run 01).
 
 ## Build and test
 
@@ -66,7 +75,11 @@ It runs `signoff run signoff/stubcomp.toml --only lock,design,bench,coverage,mut
 then the flow through placement (`make ci-flow`): synthesis, floorplan,
 placement, the placed-design checks with their failing cases, the floorplan
 check with its failing case, equivalence of the placed netlist with the RTL, and
-early sign-off on the placed DEF. Other targets:
+early sign-off on the placed DEF; then the scan shift and four-state simulations
+of the placed netlist and the hold-share check, each with its failing case. It
+takes about five minutes. `make signoff` rebuilds the block to GDS, runs the
+whole sign-off and the own checks on the final layout, and prints each verdict
+(about 30 minutes plus the DRC deck). Other targets:
 
 | Target | Result |
 |---|---|
@@ -75,6 +88,8 @@ early sign-off on the placed DEF. Other targets:
 | `make picture`, `make pin_table` | layout picture and pin order |
 | `make check_floorplan`, `make check_placed` | floorplan and placed-design checks |
 | `make equiv`, `make early` | equivalence and early sign-off |
+| `make cts`, `make route`, `make gds` | clock tree, routing, final layout and GDS |
+| `make clock_report`, `make scan_sim`, `make xsim`, `make hold_share` | own checks |
 | `make scan_sim`, `make xsim`, `make xsim_netlist` | scan shift through every chain, four-state reset run of the RTL and of a netlist ([tools/README.rst](tools/README.rst)) |
 | `make hold_share` | share of cell area in hold buffers, from the DEF or netlist in `HOLD_DESIGN` |
 
