@@ -61,11 +61,12 @@ layout with that hook (the same flow and RTL otherwise) was checked again
 with ``--only routing,drc,lvs`` (run 07): routing and LVS passed.
 
 DRC: the kit deck runs in parts. In run 06 the parts for the front end, the
-back end, the wells and four of the six extra-rule parts finished with no
-violation; the two remaining extra-rule parts, each on one core, had not
-finished after 70 minutes, and run 07's deck was still running when the
-session had to end. The ``drc`` verdict is therefore not known, and the item
-is listed in ``signoff/pending``.
+back end, the wells and five of the six extra-rule parts finished with no
+violation (the longest, extra part 0, after 115 minutes on one core). The
+last extra-rule part (latch-up and well rules) had run for over 126 minutes on
+one core when the session had to end, and run 07's deck was still running
+too. The ``drc`` verdict is therefore not known, and the item is listed in
+``signoff/pending``. A full run must allow over two hours for the deck.
 
 =============================================  ===========================
 Figure                                         Run 06

@@ -24,8 +24,9 @@ The block is **not signed off**. The RTL is frozen at commit 0b3a3e9
 the routed layout (run 06, commit 157c2ab): every check that finished passed
 except the gate-level simulation, which failed on a testbench start-up check
 fixed since (commit c4e2d20, then 24 of 24 runs passed with `--only gatesim`).
-The kit's DRC deck had not finished when the results were recorded, so `drc`
-stands in [signoff/pending](signoff/pending). The figures below come from run 06
+The kit's DRC deck found no violation in every part that finished, but its last
+extra-rule part was still running after over two hours, so `drc` stands in
+[signoff/pending](signoff/pending). The figures below come from run 06
 unless a row names another run.
 
 | Target | Limit | Measured | Source |
@@ -47,7 +48,7 @@ unless a row names another run.
 | Grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 and TopMetal1 straps | run 06, `grid` |
 | Static IR drop | 3% per rail | 0.06% (VSS), 0.05% (VDD) at 34.0 mW | run 06, `ir`, `power` |
 | Hold buffers | < 8% of cell area | 0.62% | run 06, hold share |
-| DRC, LVS | clean, no waiver | LVS clean; DRC not finished | runs 06 and 07 |
+| DRC, LVS | clean, no waiver | LVS clean; DRC clean in every finished part, one part not finished | runs 06 and 07 |
 | Kit update ECO | no banned cell, all targets | not started | |
 
 Closed: the specification, interface and design review table; the RTL at full
