@@ -66,6 +66,8 @@ ci-signoff:
 FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 SIGNOFF_LOG   = $(BUILD)/signoff.log
+# Extra options of the sign-off command, e.g. --record to write runs/signoff.csv
+SIGNOFF_ARGS  =
 
 # Feed points where the chip's TopMetal2 is assumed to cross the block's
 # TopMetal1 straps; committed, and renewed here from the final layout
@@ -79,7 +81,7 @@ feeds: $(FINAL_DEF)
 # fails at the end if any of them failed.
 signoff: gds feeds
 	status=0; \
-	signoff run $(CONFIG) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
