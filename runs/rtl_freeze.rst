@@ -23,4 +23,5 @@ cells after synthesis               40,022 with NUM_TABLES = 2
 ==================================  ==============================
 
 The utilization counts standard cells, taps, antenna diodes and the eight
-SRAMs over the L-shaped core, without fill cells, on the final DEF of run 06.
+SRAMs over the L-shaped core, without fill cells, on the final DEF of run 06,
+and is the same in run 08.

@@ -18,11 +18,15 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 05   207b8fd     GDS, slack sign-off        +0.61     0.00      +0.047     35 (c)    0 (a)     46.5% of the L core
 06   157c2ab     GDS, whole sign-off        +0.745    0.00      +0.061     56 (c)    open (b)  49.7% of the L core
 07   67da749     GDS, routing, DRC, LVS     n/a       n/a       n/a        n/a       open (b)  49.7% of the L core
+08   aa0d126     GDS, whole sign-off        +0.745    0.00      +0.061     56 (c)    0 (d)     49.7% of the L core
+09   fcb496e     DRC with density rules     n/a       n/a       n/a        n/a       24 (e)    49.7% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
 (b) The kit deck had not finished (run record 06).
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
+(d) The kit deck with the extra rules, run to the end (run record 08).
+(e) Density rules only, on the layout of run 08 (run record 09).
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.

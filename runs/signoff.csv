@@ -1,0 +1,16 @@
+name,figure,value
+stubcomp,bench_frame_latency_cycles,11
+stubcomp,bench_stubs_per_crossing,24
+stubcomp,cell_area_um2,734585
+stubcomp,core_area_um2,2.75888e+06
+stubcomp,die_area_um2,2.83413e+06
+stubcomp,excepted_endpoints,186
+stubcomp,exceptions,10
+stubcomp,hold_slack_ns,0.061053
+stubcomp,max_delays_ns,12
+stubcomp,period_ns,8.333
+stubcomp,power_mw,34.0066
+stubcomp,setup_slack_ns,0.745178
+stubcomp,synth_cells,40022
+stubcomp,timed_endpoints,25251
+stubcomp,wire_length_um,2.67015e+06
