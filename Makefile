@@ -77,8 +77,8 @@ feeds: $(FINAL_DEF)
 	  { echo "signoff/stubcomp.feeds.toml differs from the final layout's: commit it"; exit 1; }
 
 # Rebuilds the block to GDS, runs the whole sign-off and the own checks on the
-# final layout, and prints each verdict. Every check runs, and the target
-# fails at the end if any of them failed.
+# final layout, writes the integration views, and prints each verdict. Every
+# check runs, and the target fails at the end if any of them failed.
 signoff: gds feeds
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
@@ -87,6 +87,7 @@ signoff: gds feeds
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xsim xsim_netlist RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	grep -E '^SIGNOFF ' $(SIGNOFF_LOG); \
 	exit $$status
 

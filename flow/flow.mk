@@ -230,3 +230,4 @@ early: $(FLOW_RESULTS)/3_place.odb
 ci-flow: synth floorplan place check_placed check_placed_bad check_floorplan check_floorplan_bad equiv early
 
 include flow/route.mk
+include flow/handoff.mk

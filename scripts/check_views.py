@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_views.py
+# Pins and outline agree across the integration views
+# -----------------------------------------------------------------------------
+"""Holds the abstract, the netlists, the timing models of each corner, the
+parasitics and the constraints of each mode to one another: the same signal
+pins with the same directions, the die size of the final layout, the corner's
+voltage in each model and the clock periods of each mode."""
+
+import argparse
+import os
+import re
+import sys
+
+CORNERS = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
+PERIODS = {"func": {"clk": 8.333, "reg_clk": 100.0},
+           "shift": {"clk": 40.0, "reg_clk": 40.0}}
+SUPPLIES = {"VDD", "VSS"}
+
+errors = []
+
+
+def fail(message):
+    errors.append(message)
+
+
+def read(path):
+    if not os.path.isfile(path):
+        fail("%s is missing" % path)
+        return ""
+    return open(path).read()
+
+
+def lef_pins(text):
+    pins = {}
+    size = None
+    for match in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        direction = re.search(r"DIRECTION\s+(\w+)", match.group(2))
+        pins[match.group(1)] = direction.group(1).lower() if direction else None
+    match = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if match:
+        size = (float(match.group(1)), float(match.group(2)))
+    return pins, size
+
+
+def liberty_pins(text):
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{(.*?)\}', text, re.M | re.S):
+        direction = re.search(r"direction\s*:\s*(\w+)", match.group(2))
+        pins[match.group(1)] = direction.group(1) if direction else None
+    return pins
+
+
+def verilog_pins(text, module):
+    body = re.search(r"^module\s+%s\b(.*?)^endmodule" % module, text, re.M | re.S)
+    if not body:
+        return None
+    pins = {}
+    declaration = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s*)?([\w$]+)\s*;", re.M)
+    for match in declaration.finditer(body.group(1)):
+        kind, bus, high, low, name = match.groups()
+        if bus:
+            step = 1 if int(high) >= int(low) else -1
+            for index in range(int(low), int(high) + step, step):
+                pins["%s[%d]" % (name, index)] = kind
+        else:
+            pins[name] = kind
+    return pins
+
+
+def compare(name, reference, pins):
+    missing = sorted(set(reference) - set(pins))
+    extra = sorted(set(pins) - set(reference))
+    if missing:
+        fail("%s lacks %d pins of the abstract: %s" % (name, len(missing), ", ".join(missing[:5])))
+    if extra:
+        fail("%s has %d pins that the abstract lacks: %s" % (name, len(extra), ", ".join(extra[:5])))
+    for pin in sorted(set(reference) & set(pins)):
+        if reference[pin] != pins[pin]:
+            fail("%s: %s is %s, the abstract has %s" % (name, pin, pins[pin], reference[pin]))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views", help="folder of the integration views")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    args = parser.parse_args()
+    folder = args.views
+
+    # Abstract
+    lef, size = lef_pins(read(os.path.join(folder, "stubcomp.lef")))
+    if not lef:
+        fail("the abstract has no pins")
+    if size != tuple(args.die):
+        fail("the abstract's size %s is not the die %s" % (size, tuple(args.die)))
+    if not SUPPLIES <= set(lef):
+        fail("the abstract lacks the supply pins %s" % ", ".join(sorted(SUPPLIES - set(lef))))
+    signals = {pin: kind for pin, kind in lef.items() if pin not in SUPPLIES}
+
+    # Netlists
+    for netlist, expected in (("stubcomp.v", signals), ("stubcomp.pg.v", lef)):
+        pins = verilog_pins(read(os.path.join(folder, netlist)), "stubcomp")
+        if pins is None:
+            fail("%s has no module stubcomp" % netlist)
+        else:
+            compare(netlist, expected, pins)
+
+    # Timing models and parasitics
+    for corner, volts in CORNERS.items():
+        text = read(os.path.join(folder, "stubcomp_%s.lib" % corner))
+        if text:
+            compare("stubcomp_%s.lib" % corner, signals, liberty_pins(text))
+            match = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+            if not match or abs(float(match.group(1)) - volts) > 1e-6:
+                fail("stubcomp_%s.lib is not at %.2f V" % (corner, volts))
+        spef = os.path.join(folder, "stubcomp_%s.spef" % corner)
+        if os.path.isfile(spef):
+            with open(spef) as source:
+                head = source.read(4096)
+            if '*DESIGN "stubcomp"' not in head:
+                fail("%s is not of stubcomp" % spef)
+        else:
+            fail("%s is missing" % spef)
+
+    # Constraints
+    for mode, periods in PERIODS.items():
+        text = read(os.path.join(folder, "stubcomp_%s.sdc" % mode))
+        for clock, period in periods.items():
+            match = re.search(r"create_clock\s+-name\s+%s\s+-period\s+([\d.]+)" % clock, text)
+            if not match or abs(float(match.group(1)) - period) > 1e-3:
+                fail("stubcomp_%s.sdc lacks %s at %g ns" % (mode, clock, period))
+
+    if errors:
+        for message in errors:
+            print("FAIL " + message)
+        print("VIEWS FAIL: %d faults in %s" % (len(errors), folder))
+        sys.exit(1)
+    print("VIEWS PASS: %d signal pins agree in the abstract, 2 netlists and 3 timing models; "
+          "3 parasitics files, 2 modes" % len(signals))
+
+
+if __name__ == "__main__":
+    main()

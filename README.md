@@ -58,10 +58,11 @@ pass, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20); the
 constraints of both modes; the flow from synthesis to GDS with scan, clock tree,
 routing, antenna repair and fill; every sign-off check in run 08, DRC with the
 extra rules included; the own checks (utilization, hold share, clock report,
-scan shift and four-state simulations).
+scan shift and four-state simulations); the integration views of the frozen
+block (`make handoff`, [doc/integration.rst](doc/integration.rst)).
 
 Open: SIGNOFF PASS from a whole run at the current commit; the kit update ECO
-and the hand-off views. The block's density is open: the kit's density rules, which the
+and its views. The block's density is open: the kit's density rules, which the
 sign-off configuration does not run, fail on the final layout (Activ 29.5% and
 Metal2 34.9% of the L against 35%, no Activ fill, TopMetal2 left to the chip;
 [runs/09_density.rst](runs/09_density.rst)). The drop order holds within a cycle
@@ -81,7 +82,8 @@ check with its failing case, equivalence of the placed netlist with the RTL, and
 early sign-off on the placed DEF; then the scan shift and four-state simulations
 of the placed netlist and the hold-share check, each with its failing case. It
 takes about five minutes. `make signoff` rebuilds the block to GDS, runs the
-whole sign-off and the own checks on the final layout, and prints each verdict (about 30 minutes, plus three hours for the
+whole sign-off and the own checks on the final layout, writes the integration
+views, and prints each verdict (about 30 minutes, plus three hours for the
 kit's DRC deck, whose latch-up rules run on one core). The flow targets must
 not be called with `make -j`, which lets the stages of the stock flow overlap.
 Other targets:
@@ -97,6 +99,7 @@ Other targets:
 | `make clock_report`, `make scan_sim`, `make xsim`, `make hold_share` | own checks |
 | `make scan_sim`, `make xsim`, `make xsim_netlist` | scan shift through every chain, four-state reset run of the RTL and of a netlist ([tools/README.rst](tools/README.rst)) |
 | `make hold_share` | share of cell area in hold buffers, from the DEF or netlist in `HOLD_DESIGN` |
+| `make handoff`, `make handoff_bad` | integration views of the final layout in `build/handoff` (GDS, LEF, netlists, Liberty and SPEF for three corners, SDC for both modes), checked against each other, and the check's failing case |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs changes.
