@@ -36,4 +36,6 @@ beside it) is the start of the kit-update ECO, and the ECO's sign-off holds
 its outline, pins, pin order and placement to that DEF (``[frozen]`` in
 ``signoff/stubcomp_eco.toml``). Later commits change no input of the frozen
 block's flow, so ``make`` rebuilds the same database; the DEF rebuilt in the
-working tree at commit 59a69cb equals run 11's.
+working tree at commit 59a69cb equals run 11's, and the final DEFs of both
+levels rebuilt from a clean checkout in run 14 (commit 6d4d5c7) equal the
+working tree's, byte for byte.

@@ -24,20 +24,23 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 11   0eed20b     GDS, whole sign-off        +0.745    0.00      +0.061     56 (c)    open (g)  49.7% of the L core
 12   59a69cb     ECO, sign-off but DRC      +0.506    0.00      +0.087     n/a       not run   49.8% of the L core
 13   59a69cb     ECO, DRC with extra rules  n/a       n/a       n/a        n/a       open (g)  49.8% of the L core
+14   6d4d5c7     GDS, whole sign-off        +0.745    0.00      +0.061     56 (c)    0 (d)     49.7% of the L core
+14   6d4d5c7     ECO, whole sign-off        +0.506    0.00      +0.087     n/a       0 (d)     49.8% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
 (b) The kit deck had not finished (run record 06).
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
-(d) The kit deck with the extra rules, run to the end (run record 08).
+(d) The kit deck with the extra rules, run to the end (run records 08 and 14).
 (e) Density rules only, on the layout of run 08 (run record 09).
 (f) Density rules only, with the denser fill; each failing window reaches
     into the notch (run record 10).
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
 
-Runs 12 and 13 are of the ECO level, ``stubcomp_eco``, whose slack is timed
-with the kit update's extraction rules.
+Runs 12 and 13 and the second row of run 14 are of the ECO level,
+``stubcomp_eco``, whose slack is timed with the kit update's extraction
+rules. Run 14 signed off both levels from one clean checkout (SIGNOFF PASS).
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.
