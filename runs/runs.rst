@@ -26,6 +26,8 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 13   59a69cb     ECO, DRC with extra rules  n/a       n/a       n/a        n/a       open (g)  49.8% of the L core
 14   6d4d5c7     GDS, whole sign-off        +0.745    0.00      +0.061     56 (c)    0 (d)     49.7% of the L core
 14   6d4d5c7     ECO, whole sign-off        +0.506    0.00      +0.087     n/a       0 (d)     49.8% of the L core
+15   6d4d5c7     release, frozen block      +0.745    0.00      +0.061     n/a       0 (h)     49.7% of the L core
+15   6d4d5c7     release, ECO level         +0.506    0.00      +0.087     n/a       0 (h)     49.8% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -38,9 +40,12 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
     into the notch (run record 10).
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
+(h) The kit deck without its extra rules, as a release run of over 10,000
+    cells runs it (run record 15).
 
-Runs 12 and 13 and the second row of run 14 are of the ECO level,
+Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
-rules. Run 14 signed off both levels from one clean checkout (SIGNOFF PASS).
+rules. Run 14 signed off both levels from one clean checkout (SIGNOFF PASS),
+and run 15 passed the release runs of both; commit 6d4d5c7 is release 1.0.
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.

@@ -10,39 +10,37 @@ When a frame has no room, the largest bends of a cycle are dropped first and
 counted. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run 11](doc/images/stubcomp_route.png)
+![Routed layout, run 14](doc/images/stubcomp_route.png)
 
-The picture is the routed layout of the frozen block in run 11 (commit
-0eed20b; metal fill is not drawn): the L-shaped core with the notch at
-the northeast for the link serializer, the two SRAM rows facing the band
-between them, stub pins on the west edge, frame pins on the notch's inner
-edges, and the register port, clocks and scan on the south edge.
+The picture is the routed layout of the frozen block, drawn by `make
+picture_route` from the final database of run 14 (commit 6d4d5c7; metal fill
+is not drawn): the L-shaped core with the notch at the northeast for the
+link serializer, the two SRAM rows facing the band between them, stub pins
+on the west edge, frame pins on the notch's inner edges, and the register
+port, clocks and scan on the south edge. The ECO level's layout differs
+from it only in the ECO's swapped and added cells and their wires.
 
 ## Status
 
-Neither level is **signed off** yet: no whole run has printed SIGNOFF PASS.
-The RTL is frozen at commit 0b3a3e9, and the layout at commit 0eed20b
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The closing run of the frozen
-block (run 11, [runs/11_signoff.rst](runs/11_signoff.rst), `make signoff`
-from a clean checkout of commit 0eed20b) passed 28 checks and every own
-check; its `drc` stopped with the kit deck's latch-up rules unfinished at the
-command's time-out of 180 minutes, all other parts of the deck clean. The
-sign-off configurations now double the time-outs (commit c454892), and the
-whole run is to be repeated. The figures of the frozen block below come from
-run 11.
+**Release 1.0 is commit 6d4d5c7** (tag `v1.0`). At that commit one `make
+signoff` from a clean checkout printed SIGNOFF PASS for both levels (run 14,
+[runs/14_signoff.rst](runs/14_signoff.rst)), and `signoff run --release`
+passed on both (run 15, [runs/15_release.rst](runs/15_release.rst)). The
+figures below come from run 14.
 
-The kit's yield update is taken by an ECO on that database (`stubcomp_eco`,
-[runs/12_eco.rst](runs/12_eco.rst)). The ECO is **not signed off** yet: its
-sign-off passed every check but the kit's DRC deck in run 12, and the deck
-(run 13) found nothing in every part but the latch-up rules, which stopped at
-the time-out as for the frozen block.
-One whole `make signoff` of both levels from a clean checkout, and the release
-runs (`signoff run --release`) of both, have not been made, so release 1.0 is
-not declared.
+- `stubcomp`, the frozen block: **signed off** (SIGNOFF PASS, 29 checks
+  passed, the kit's DRC deck with its extra rules run to the end). The RTL is
+  frozen at commit 0b3a3e9 and the layout at commit 0eed20b
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- `stubcomp_eco`, the kit's yield update taken by an ECO on the frozen
+  block's routed database: **signed off** (SIGNOFF PASS, 30 checks passed,
+  the frozen check among them). No banned cell is left, and the outline, pins
+  and macro placement are the frozen block's. What the ECO changed is in
+  [runs/12_eco.rst](runs/12_eco.rst).
 
 The targets below are the locked limits, the same for both levels.
 
-| Target | Limit | stubcomp (run 11) | stubcomp_eco (run 12) |
+| Target | Limit | stubcomp (run 14) | stubcomp_eco (run 14) |
 |---|---|---|---|
 | Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +0.745 ns, TNS 0, func; shift +5.90 ns | +0.506 ns, TNS 0, func; shift +5.78 ns |
 | Hold, fast corner | >= 0 | +0.061 ns, func and shift | +0.087 ns, func and shift |
@@ -60,7 +58,7 @@ The targets below are the locked limits, the same for both levels.
 | Signal layers | Metal1 to Metal5 | nothing above Metal5 | nothing above Metal5 |
 | Static IR drop | 3% per rail | 0.064% (0.77 mV) at 34.0 mW | 0.066% (0.79 mV) at 34.3 mW |
 | Hold buffers | < 8% of cell area | 0.62% | 0.70% |
-| DRC, LVS | clean, no waiver | 0 markers, latch-up part unfinished (time-out); LVS clean | 0 markers, latch-up part unfinished (time-out, run 13); LVS clean |
+| DRC, LVS | clean, no waiver | 0 markers, kit deck with extra rules; LVS clean | 0 markers, kit deck with extra rules; LVS clean |
 | Kit update | no banned cell, all targets | 345 banned instances (released kit) | none; frozen outline, pins and placement kept |
 
 Closed: the specification with the derived planned size, the interface and the
@@ -68,20 +66,27 @@ design review table; the RTL at full size with NUM_TABLES set, frozen; the
 reference model and the 12-run bench (all pass, coverage 100% of lines and
 branches, mutants 30 of 30 and 20 of 20); the constraints of both modes; the
 flow from synthesis to GDS with scan, clock tree, routing, antenna repair and
-fill; every sign-off check of the frozen block but the deck's latch-up part,
-and its own checks (run 11); the kit update by
-script and the ECO as a stage of make, with its sign-off configuration, own
-checks and views; the integration views of both levels (`make handoff`,
-`make handoff_eco`, [doc/integration.rst](doc/integration.rst)).
+fill; the whole sign-off of both levels and their own checks (run 14); the
+release runs of both levels (run 15); the kit update by script and the ECO as
+a stage of make, with its sign-off configuration, own checks and views; the
+integration views of both levels (`make handoff`, `make handoff_eco`,
+[doc/integration.rst](doc/integration.rst)).
 
-Open: SIGNOFF PASS for both levels from one whole `make signoff` (the deck's
-latch-up part of the frozen block timed out in run 11), and the release. The block's
-density is left to the chip for the rules that count the notch or the
-block's Activ (every window inside the L passes;
-[runs/10_density.rst](runs/10_density.rst), doc/integration.rst section 4).
-The drop order holds within a cycle only, since words of earlier cycles are
-already packed (design review R7). The cell count is above the estimate at
-every allowed table count (run 01).
+Open, and left as they are at the release: the block's density is left to
+the chip for the rules that count the notch or the block's Activ (every
+window inside the L passes; [runs/10_density.rst](runs/10_density.rst),
+doc/integration.rst section 4). The drop order holds within a cycle only,
+since words of earlier cycles are already packed (design review R7). The cell
+count is above the estimate at every allowed table count (run 01).
+
+Known weaknesses: the ECO's repair reads its own extraction with the
+sign-off's corner factors (1.12 and 0.88), not the sign-off's corner
+parasitics; its hold margin of 0.05 ns padded 102 endpoints with 83 buffers
+although none violated. The two sign-off runs inside `make signoff` write
+`runs/signoff.csv` at their ends without a lock between them. The density
+script matched the deck's figures on the windows compared, not on every
+window. The timing models leave out the constraints' `-through` and `-to`
+exceptions, and the shift mode is not modelled.
 
 ## Build and test
 
@@ -101,9 +106,13 @@ of `stubcomp_eco` on the placed DEF, and the banned-cell check failing on it.
 It takes about six minutes. `make signoff` rebuilds the block and its ECO to
 GDS, runs the whole sign-off of both levels side by side, the own checks on
 each final layout and the integration views of both, and prints each verdict
-(about 40 minutes, plus three hours for the kit's DRC deck, whose latch-up
-rules run on one core); give it `SIGNOFF_ARGS="--record -j 6"`, since the
-options go to both runs. The flow targets must not be called with `make -j`,
+(3 hours and 16 minutes in run 14, most of it the kit's DRC deck, whose
+latch-up rules run on one core for about 170 minutes); give it
+`SIGNOFF_ARGS="--record -j 6"`, since the options go to both runs. The
+release runs are then `signoff run signoff/stubcomp.toml --release` and the
+same for `signoff/stubcomp_eco.toml`, on the build that `make signoff` left;
+they compare the figures with `runs/signoff.csv` and leave out the deck's
+extra rules (run 15). The flow targets must not be called with `make -j`,
 which lets the stages of the stock flow overlap.
 Other targets:
 
