@@ -152,6 +152,159 @@ bench run refer to the runs listed in the verification plan (section 2).
      - bench ``escape``: in-window symbol with a zero-length entry,
        decoded back to its magnitude and sign
 
+1.1 Clock gating of release 1.1
+-------------------------------
+
+The clock gates of release 1.1 (specification 2.5 and 8.2) were reviewed
+before the RTL changed, from the revised specification, the interface
+document and the requirements alone, by working the cases below through
+them: a table write through the register port, the first access after each
+reset, a gate closed while a frame drains, scan shift through gated flops,
+hold and setup on the enable paths, the counters and the power budget. The
+findings, what the RTL of release 1.0 already does about each, and the test
+or run that covers it are listed in the table below. Bench runs named
+``gating`` are those of the extra bench ``tests/stubcomp_gating_tb.sv``; the
+gate watch is ``make gate_sim``, which runs the locked bench with a monitor
+that compares every new gate's enable with the specification's.
+
+.. list-table:: Review findings on the clock gates
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - A port reset during a window table write clears the access state that
+       holds the lane gate open, so the write stops inside the lane while
+       ``SRAM_ADDR`` has moved on; the request held through the reset then
+       writes the next entry.
+     - high (not seen in the RTL)
+     - None in the RTL: the lane's access state, the pending bit and the
+       done bits are on the core reset, and the port reset clears only the
+       handshake, so the write completes. A request still held after a port
+       reset is served again, as specification 2.3 states. Specification 2.5
+       now says which registers carry the access.
+     - bench ``gating``, run ``port_reset_sram``: port reset swept around a
+       window table write, entries read back
+   * - G2
+     - A core reset closes the lane gate before the SRAM enable registers,
+       which have no reset, are cleared, so the SRAM reads on through the
+       reset.
+     - high (not seen in the RTL)
+     - None: the SRAM clock comes from the lane gate, so a closed gate gives
+       the SRAM no edge whatever its enables hold (specification 2.5).
+     - four-state reset simulation of the RTL and the final netlists
+       (``make xsim``, ``xsim_netlist``); bench ``core_reset``
+   * - G3
+     - Specification 3.10 said that the first words of frame k + 1 and the
+       header of frame k are written at one edge; a gate per bank cannot
+       take both, and word 0 of frame k would be lost.
+     - high (text)
+     - The RTL writes the last words, the last crossing byte and word 0 of
+       frame k at one edge and frame k + 1 at the next; specification 3.10
+       is corrected, and the trailer is named header word 0.
+     - every bench run decodes every frame word by word against the model;
+       gate watch
+   * - G4
+     - A lane enabled again takes the stub left in its input register while
+       the lane clock was stopped.
+     - medium (not seen in the RTL)
+     - None: the input register's valid bit is the lane-on flag, cleared at
+       the first gated edge after the lane goes inactive, for which the gate
+       stays open (release 1.0).
+     - bench ``lanes``
+   * - G5
+     - A done bit left set behind a closed lane gate makes the read data
+       register reload the SRAM word in every cycle; the read data of a
+       write or a refused access is not stated.
+     - medium
+     - The read data gate opens on the completion of the pending window
+       table access only (the pending bit qualifies the done bits); the
+       port returns 0 for a write, and the read multiplexer 0 for a refused
+       access (release 1.0). Specification 2.5 now says so.
+     - bench ``registers``; gate watch (read data gate)
+   * - G6
+     - The crossing byte and word 0 gates are not qualified by a frame
+       cycle, so they could open on the bank being drained while idle.
+     - medium (not seen in the RTL)
+     - None: outside RUN the tag's flags are 0 and no word is kept, so no
+       bank gate opens (specification 2.5); the frame store's assertion
+       that a draining bank is never written stays.
+     - bench ``core_reset``, ``strobe``: disable and stop at every frame
+       phase, assertion in every run
+   * - G7
+     - The payload word enable passes the aligned write's shifter and an
+       OR of sixteen bits, with the tree below the gate taken from its
+       period.
+     - medium
+     - Kept: the enable is timed like any other path, at the slow corner
+       of the block and of its ECO. A registered word mask from the free
+       count and the kept length is the fix if it fails.
+     - sign-off ``slack`` of both levels (run records 16 and 17)
+   * - G8
+     - The power baseline leaves 0.9 mW to the logic and the SRAMs, and the
+       lanes' 2.6 uW per flop is below an idle flop's clock pin cost, so the
+       workload's mix of configuration and traffic decides the figure.
+     - medium
+     - The target is defined on release 1.0's own setting, the whole
+       ``workload`` run with no time window, which stays. The budget by
+       class and unit is measured from the sign-off's per-instance table.
+     - power tables of release 1.0 and 1.1 in run record 16
+   * - G9
+     - If the activity does not reach the gated clock nets, the power tool
+       clocks the gated flops at the full rate and no saving shows.
+     - medium
+     - None needed: the sign-off's power takes the activity of the final
+       netlist's simulation at 95% of the pins, clock pins included.
+     - gated clock pin activity read from the power run (run record 16)
+   * - G10
+     - The requirements name a clock gate per lane and set no power target.
+     - low
+     - The gates keep full scan (every gate open in shift). The power target
+       is the release 1.1 work order's, a goal of the project's sign-off
+       configurations; the locked limits are unchanged.
+     - scan shift simulation through every chain on the final netlists
+   * - G11
+     - The hold margin on an enable path does not grow by the whole tree
+       below the gate, because the derate takes part of it.
+     - low
+     - Specification 2.5 corrected: hold is checked on every enable at the
+       fast corner like any other path.
+     - sign-off ``slack`` (hold, fast corner) of both levels
+   * - G12
+     - ``scan_en`` to the gates' test enables is timed in no mode.
+     - low
+     - Kept: ``scan_en`` is static in both modes, as for the scan flops of
+       release 1.0; its settling before a capture edge is the tester's.
+       Listed as not timed.
+     - not run
+   * - G13
+     - Code table writes after a disable are held off only by the port's
+       latency.
+     - low
+     - Kept (release 1.0 function): a write is refused while the block is
+       enabled or still running a frame. Listed as a weakness.
+     - bench ``registers``; bench ``gating``, run ``tables``
+   * - G14
+     - Under the full load the frame fills in its first cycles, after which
+       the compaction network's last stages carry zeros and still take the
+       clock.
+     - low
+     - Measured in run record 16; gating them is the next step if the
+       target is not met.
+     - power table of run record 16
+   * - G15
+     - A saturated counter's gate opens in every cycle with an event; the
+       drop count of one cycle must fit the increment.
+     - low
+     - Kept: the counter loads its saturated sum, and the drop count of a
+       cycle is at most eight (four bits). The open gate at saturation costs
+       16 flops' clock.
+     - bench ``registers``; bench ``gating``, run ``counters``
+
 2 Verification plan
 ===================
 

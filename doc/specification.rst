@@ -29,13 +29,17 @@ u_lane[0..7]           8          input register, SRAM wrapper, SRAM output
 u_encoder[0..7]        8          table lookup, escape with adaptive suffix,
                                   word assembly
 u_code_tables          1          NUM_TABLES x 33 entries of 16 bits in flops,
-                                  write decode, table select
+                                  one clock gate per entry, write decode,
+                                  table select
 u_budget               1          length sums, frame fill, table choice
 u_sequencer            1          crossing phase, strobe check, frame count
 u_compactor            1          bend ranking, drop decision, merge tree
-u_frame_store          1          two banks of 384 bits, aligned write, drain
+u_frame_store          1          two banks of 384 bits with a clock gate per
+                                  word or header field, aligned write, drain
 u_reg_port             1          reg_clk registers, handshake, synchronizers
-u_reg_file             1          configuration, status, counters, table access
+u_reg_file             1          configuration, status, counters, table
+                                  access, clock gates of the written
+                                  registers
 =====================  =========  ==================================================
 
 2 Clocks, resets and modes
@@ -50,11 +54,10 @@ The core clock ``clk`` runs at 120 MHz (8.333 ns). A bunch crossing is three
 10 MHz and is asynchronous to ``clk``. All logic is clocked on the rising
 edge.
 
-Each lane has one clock gate (sg13g2_slgcp_1 behind a wrapper). It drives the
-lane's registers and its SRAM clock. The gate is open while the lane is
-enabled and the block is enabled or still running a frame, while a stub is in
-flight in the lane, and during a table access to the lane. Its test enable is
-``scan_en``.
+Registers that load only on some cycles take ``clk`` through a clock gate
+(section 2.5): the lanes, the code tables, the frame store's banks and the
+register file's written registers. Every other ``clk`` register takes the
+clock every cycle.
 
 2.2 Resets
 ----------
@@ -135,6 +138,107 @@ Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes. In
 ``shift`` the register port is idle and the tester does not sample it, so the
 50 ns budgets bind ``func`` only.
 
+2.5 Clock gates
+---------------
+
+Every gate is the kit's latch-based gate ``sg13g2_slgcp_1`` behind the
+wrapper ``stubcomp_clock_gate``. Its latch is open while ``clk`` is low, so
+the enable is taken at the rising edge that the gated registers use and the
+gated clock has no glitch. The gates are listed below; an enable is decoded in
+the cycle before the edge that it opens, from registers of the same clock.
+
+================  ===========  ======  ========================================  ==========================
+Gated registers   Gates        Flops   Enable: open at the next edge when        Decoded from
+                               each
+================  ===========  ======  ========================================  ==========================
+lane              8            120     the lane is enabled and the block is      lane enable, CONTROL and
+                                       enabled or still running a frame, a stub  sequencer registers, the
+                                       is in flight in the lane, or a window     lane's valid bits and
+                                       table access to the lane is under way     access state
+code table entry  33 per       16      a write of CODE_DATA to this table and    the access registers and
+                  table                entry, accepted while the block is idle   CODE_ADDR
+payload word      19 per bank  16      the word's bank is the cycle's bank, and  the last stage of the
+                                       the cycle is the frame's first or its     compaction network: bits,
+                                       aligned bits are not all zero in the      free count, tag
+                                       word
+crossing byte     8 per bank   8       the word's bank is the cycle's bank and   the tag of that stage
+                                       the cycle is the last of that crossing
+header word 0     1 per bank   16      the word's bank is the cycle's bank and   the tag of that stage
+                                       the cycle is the frame's last
+CONTROL           1            13      a write to CONTROL                        the access registers
+THRESHOLD         1 per table  16      a write to that threshold                 the access registers
+                  past the
+                  first
+event counter     5            16      the counter's event count of the cycle    the pipeline's event
+                                       is not zero, or a write clears the        counts, the access
+                                       counter                                   registers
+read data         1            16      an access starts, or the pending window   the access registers, the
+                                       table access completes                    SRAM done bits
+================  ===========  ======  ========================================  ==========================
+
+With two tables there are 8 + 66 + 56 + 8 = 138 gates. Under a gate, a
+register loads its next value whenever the gate opens and holds otherwise, so
+a code table entry, header word 0, a crossing byte, ``CONTROL`` and a threshold
+take the write data directly, with no hold path: a gate that opened when it
+should not would change the stored value. The read data takes the read
+multiplexer on a start and the SRAM's word otherwise. A payload word
+loads ``(first ? 0 : word) | aligned bits``, so it is opened for every write
+that the bank gets in the frame's first cycle (which clears it) and for every
+cycle whose aligned bits are not all zero in it. A counter loads its sum (or
+its increment when cleared), which equals its value when the event count is
+zero.
+
+The registers that still take ``clk`` in every cycle are the sequencer, the
+budget controller, the encoders, the compaction network, the frame store's
+header sums and drain, the register file's status, address and access
+state, the register port's ``clk`` side and the output registers. Under the
+sustained full load every stage of the encoders and of the compaction
+network loads new words in every cycle, so a gate there would be open in
+nearly every cycle and save nothing.
+
+**Timing of the enables.** A gate sits in the clock tree above the
+registers it drives, so its clock pin sees the edge earlier than they do by
+the tree below it, and its enable has that much less of the period. The
+enables are one to a few gates of decode, except the payload word's, which
+is the OR of the word's sixteen aligned bits after the frame store's shifter.
+Hold on an enable path is checked at the gate's latch: the enable is launched
+by a register at the leaves of the same tree, which the edge reaches later
+than the gate. The margin that this adds is partly taken by the derate of the
+clock paths that the two do not share, so hold is checked on every gate
+enable at the fast corner like any other path. The tree builder balances
+through the gates, so gated and ungated registers see the edge together.
+
+**Scan.** Every gate's test enable is ``scan_en``. In ``shift`` every gate is
+open whatever its enable, so every gated register shifts at every edge and
+full scan stays. In a capture cycle ``scan_en`` is low and each gate opens on
+its functional enable.
+
+**Reset.** The gates have no reset. A core reset clears the registers that
+decode the enables (the access registers, the compaction network's tag and
+the sequencer's state) at its assertion edge, so from the next edge on every
+code table, ``CONTROL``, threshold and read data gate is closed, and the
+payload, crossing byte and word 0 gates follow the reset tag (bank 0, no first or
+last cycle) with the payload words written only where the unreset aligned
+bits are not zero, as the ungated bank did. A frame's first cycle clears its
+bank whatever came before. Registers that have a reset value (code table
+entries, ``CONTROL``, thresholds, counters) are cleared by the reset itself,
+which needs no clock edge. The core reset waits for an access that has
+started (section 2.2), so the access completes at its own register with its
+gate open in its cycle. A port reset clears only the port's handshake. It
+starts no access and so opens no gate, and a window table access that the
+core has started runs to its end on the core's own registers (the lane's
+access state, the pending bit and the SRAM done bits), with the lane gate
+open. The first access after either reset opens its gate in the access cycle,
+as any other.
+
+The SRAM clock comes from the lane gate, so an SRAM whose lane gate is closed
+sees no edge, whatever its enable pins hold.
+
+**A closed bank.** While a bank drains it is not the cycle's bank, so all its
+gates stay closed and its words stand still under the drain (section 3.10).
+Outside RUN the tag's first, last and crossing-end flags are 0 and no word
+is kept, so no bank gate opens there.
+
 3 Data path
 ===========
 
@@ -190,7 +294,7 @@ encoded, so it adds nothing to the encoded fill (section 3.6).
 3.3 Code tables
 ---------------
 
-There are NUM_TABLES code tables (2 to 8, set to 4 by default, section 8).
+There are NUM_TABLES code tables (2 to 8, set to 2, section 8).
 Each holds 32 symbol entries, indexed by the symbol, and one escape
 codeword. An entry holds a code value in bits 11:0, right-aligned, and its
 length in bits 15:12. Lengths 1 to 12 are valid. A symbol entry of length 0
@@ -366,8 +470,9 @@ The frame store has two banks of 384 bits. Frames alternate between them,
 and the alternation is not restarted when the block leaves IDLE, so a frame
 started soon after a disable never writes the bank still being drained.
 Each cycle's words carry the frame's parity bit, which selects the bank at
-the aligned write, so the first words of frame ``k + 1`` reach the other
-bank in the same edge as the last words and the header of frame ``k``. The
+the aligned write. The last words of frame ``k``, its last crossing byte and
+its header word 0 are written at one edge, and the first words of frame
+``k + 1`` reach the other bank at the next. The
 write of a frame's first cycle clears the bank, so the unused tail is zero.
 
 A closed bank is drained one word per cycle for 24 cycles with
@@ -503,7 +608,8 @@ from it.
 7 Test
 ======
 
-Every flop is a scan flop. Nine chains are stitched by location after a first
+Every flop is a scan flop, gated registers included: every clock gate is
+open in ``shift`` (section 2.5). Nine chains are stitched by location after a first
 global placement: eight balanced chains on ``clk`` and one holding the
 ``reg_clk`` flops, so no chain crosses a clock domain, and no chain ends on a
 synchronizer's first stage. ``scan_en`` is buffered as a tree. The ports
@@ -591,6 +697,45 @@ utilization at RTL freeze                  50% of the L-shaped core
 static IR drop                             3% per rail
 hold buffers                               under 8% of cell area
 =========================================  ====================================
+
+8.2 Power
+---------
+
+Power is the sign-off's figure ``power_mw``: the final netlist with its
+extracted parasitics at the typical corner, in ``func``, on the activity of
+the bench's ``workload`` run (sustained full load), over the whole run. The
+target of release 1.1 is at most 25.5 mW, 25% below release 1.0's 34.0 mW,
+at the block and at its kit-update ECO.
+
+In release 1.0 the flip-flops took 24.3 mW and the clock tree 8.8 mW, most
+of it on clock pins: a flop whose data stands still costs about 4.7 uW on its
+clock pin alone, and the tree's leaf buffers (one per eight flops, the
+fanout limit) about 1.6 uW more per flop. The code tables change only
+through the register port and a frame store word is written in one or two
+cycles of a frame's 24, yet both were clocked in every cycle. The budget
+below gives release 1.0's power by unit, summed from the sign-off's
+per-instance table of run 14, and the plan for release 1.1: a register
+behind a closed gate, and the leaf buffers behind it, take no clock power.
+The 1.1 column is an estimate from those per-flop figures; the measured
+figures are in the run records.
+
+==================  =======  ===========  ======================================  ============
+Unit                1.0 mW   Flops        Gating in 1.1                           1.1 mW, plan
+==================  =======  ===========  ======================================  ============
+compaction network  9.1      1,705        none                                    9.1
+clock tree          8.8      905 buffers  leaves behind closed gates stop         6.0
+code tables         5.0      1,056        66 entry gates, closed but for writes   0.2
+frame store         3.9      806          56 word and field gates                 0.7
+encoders            2.6      456          none                                    2.6
+lanes               2.5      960          8 lane gates, as in 1.0                 2.5
+register file       0.8      159          8 register gates                        0.3
+everything else     1.3                   138 gates' own clock pins added         1.7
+total               34.0     5,375                                                23.1
+==================  =======  ===========  ======================================  ============
+
+The plan's payload figure counts about two words written per cycle and the
+whole bank in a frame's first cycle, about 45 of the 768 bank flops clocked
+in an average cycle.
 
 9 Design review
 ===============
