@@ -161,6 +161,7 @@ module stubcomp
   ) u_reg_file (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .acc_start      (acc_start),
     .acc_write      (acc_write),
     .acc_addr       (acc_addr),
@@ -355,6 +356,7 @@ module stubcomp
   ) u_code_tables (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .wr_en         (ct_wr_en),
     .wr_table      (ct_table),
     .wr_entry      (ct_entry),
@@ -421,6 +423,7 @@ module stubcomp
   stubcomp_frame_store u_frame_store (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .fs_bits     (fs_bits),
     .fs_free     (fs_free),
     .fs_tag      (fs_tag),

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // stubcomp_code_tables.sv
-// Code tables in flops with table broadcast
+// Code tables in gated flops with table broadcast
 // -----------------------------------------------------------------------------
 
 module stubcomp_code_tables
@@ -10,6 +10,7 @@ module stubcomp_code_tables
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Register access
   input  logic                        wr_en,
@@ -31,21 +32,32 @@ module stubcomp_code_tables
 
   logic [15:0] entries [NUM_TABLES][TABLE_ENTRIES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int table_index = 0; table_index < NUM_TABLES; table_index++) begin
-        for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-          entries[table_index][entry] <= '0;
+  // Each entry has its own gate, open only in the cycle of its write, and
+  // loads the write data whenever the gate opens.
+  for (genvar table_index = 0; table_index < NUM_TABLES; table_index++) begin : gen_table
+    for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : gen_entry
+      logic        write;
+      logic        gclk;
+      logic [15:0] value;
+
+      assign write = wr_en && wr_table == 3'(table_index) && wr_entry == 6'(entry);
+
+      stubcomp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= wr_data;
         end
       end
-    end else if (wr_en) begin
-      for (int table_index = 0; table_index < NUM_TABLES; table_index++) begin
-        for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
-          if (wr_table == 3'(table_index) && wr_entry == 6'(entry)) begin
-            entries[table_index][entry] <= wr_data;
-          end
-        end
-      end
+
+      assign entries[table_index][entry] = value;
     end
   end
 

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // stubcomp_frame_store.sv
-// Two frame banks, aligned write, header and drain
+// Two gated frame banks, aligned write and drain
 // -----------------------------------------------------------------------------
 
 module stubcomp_frame_store
@@ -8,6 +8,7 @@ module stubcomp_frame_store
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [PAYLOAD_BITS-1:0] fs_bits,
   input  logic [8:0]              fs_free,
   // The frame cycle fields close the frame, whether stubs were taken or not
@@ -63,32 +64,66 @@ module stubcomp_frame_store
   // ---------------------------------------------------------------------------
 
   // The payload is cleared by the first write of a frame and every header
-  // field is written once per frame, so the banks need no reset.
+  // field is written once per frame, so the banks need no reset. Each payload
+  // word, crossing byte and word 0 has its own gate, and loads whenever it
+  // opens.
   for (genvar index = 0; index < 2; index++) begin : gen_bank
     logic selected;
 
     assign selected = fs_tag.parity == 1'(index);
 
-    always_ff @(posedge clk) begin
-      if (selected && fs_tag.frame_first) begin
-        bank[index][PAYLOAD_WORDS-1:0] <= placed;
-      end else if (selected) begin
-        bank[index][PAYLOAD_WORDS-1:0] <= bank[index][PAYLOAD_WORDS-1:0] | placed;
+    for (genvar word = 0; word < PAYLOAD_WORDS; word++) begin : gen_word
+      logic [15:0] bits;
+      logic        write;
+      logic        gclk;
+
+      assign bits  = placed[16*word +: 16];
+      assign write = selected && (fs_tag.frame_first || bits != '0);
+
+      stubcomp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        bank[index][word] <= (fs_tag.frame_first ? 16'd0 : bank[index][word]) | bits;
       end
     end
 
     for (genvar crossing = 0; crossing < 8; crossing++) begin : gen_crossing
-      always_ff @(posedge clk) begin
-        if (selected && fs_tag.crossing_last && fs_tag.crossing == 3'(crossing)) begin
-          bank[index][LAST_WORD-1-crossing/2][15-8*(crossing%2) -: 8] <= {fs_table, kept_sum};
-        end
+      logic write;
+      logic gclk;
+
+      assign write = selected && fs_tag.crossing_last && fs_tag.crossing == 3'(crossing);
+
+      stubcomp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk) begin
+        bank[index][LAST_WORD-1-crossing/2][15-8*(crossing%2) -: 8] <= {fs_table, kept_sum};
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (selected && fs_tag.frame_last) begin
-        bank[index][LAST_WORD] <= {fs_tag.frame_number, dropped_sum};
-      end
+    logic number_write;
+    logic number_gclk;
+
+    assign number_write = selected && fs_tag.frame_last;
+
+    stubcomp_clock_gate u_number_gate (
+      .clk         (clk),
+      .enable      (number_write),
+      .test_enable (scan_en),
+      .gclk        (number_gclk)
+    );
+
+    always_ff @(posedge number_gclk) begin
+      bank[index][LAST_WORD] <= {fs_tag.frame_number, dropped_sum};
     end
   end
 

@@ -8,6 +8,7 @@ module stubcomp_reg_file #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // Access from the register port
   input  logic           acc_start,
@@ -115,13 +116,25 @@ module stubcomp_reg_file #(
   // CONTROL
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic control_write;
+  logic control_gclk;
+
+  assign control_write = write_strobe && is_control;
+
+  stubcomp_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_write),
+    .test_enable (scan_en),
+    .gclk        (control_gclk)
+  );
+
+  always_ff @(posedge control_gclk or negedge rst_n) begin
     if (!rst_n) begin
       enable         <= 1'b0;
       override       <= 1'b0;
       override_table <= '0;
       lane_enable    <= '0;
-    end else if (write_strobe && is_control) begin
+    end else begin
       enable         <= acc_wdata[0];
       override       <= acc_wdata[1];
       override_table <= acc_wdata[4:2];
@@ -162,11 +175,22 @@ module stubcomp_reg_file #(
   for (genvar i = 1; i < 8; i++) begin : gen_threshold
     if (i < NUM_TABLES) begin : gen_register
       logic [15:0] value;
+      logic        write;
+      logic        gclk;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      assign write = write_strobe && acc_addr == 8'(8 + i);
+
+      stubcomp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
           value <= '0;
-        end else if (write_strobe && acc_addr == 8'(8 + i)) begin
+        end else begin
           value <= acc_wdata;
         end
       end
@@ -197,12 +221,22 @@ module stubcomp_reg_file #(
       logic [15:0] value;
       logic [16:0] sum;
       logic        clear;
+      logic        count;
+      logic        gclk;
 
       assign sum   = {1'b0, value} + 17'(increment[i]);
       assign clear = write_strobe && is_counter && acc_addr[2:0] == 3'(i);
+      assign count = clear || increment[i] != '0;
+
+      stubcomp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (count),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
 
       // A clear keeps the increment of its own cycle, so no event is lost
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
           value <= '0;
         end else if (clear) begin
@@ -312,13 +346,21 @@ module stubcomp_reg_file #(
     endcase
   end
 
+  logic read_load;
+  logic read_gclk;
+
+  assign read_load = acc_start || sram_finish;
+
+  stubcomp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gclk        (read_gclk)
+  );
+
   // Read data is used only with acc_done, so it needs no reset
-  always_ff @(posedge clk) begin
-    if (acc_start) begin
-      acc_rdata <= read_data;
-    end else if (sram_finish) begin
-      acc_rdata <= sram_read;
-    end
+  always_ff @(posedge read_gclk) begin
+    acc_rdata <= acc_start ? read_data : sram_read;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
