@@ -113,8 +113,60 @@ foreach corner [dict keys $corners] {
   }
 }
 
+# Clock gates
+# Each gate's registers are found through the buffers on its output, and the
+# gate's distance to their centre shows whether it was placed by them.
+proc gated_pins {pin} {
+  set found {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $load is_register_clock]} {
+      lappend found $load
+    } elseif {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+      set found [concat $found [gated_pins [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $found
+}
+
+proc location {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]
+}
+
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+set gate_lines {}
+lappend gate_lines [format "%-60s %5s %8s %8s %8s %8s" gate flops x y distance arrival]
+set gated 0
+foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
+  set output [get_pins $gate/GCLK]
+  set pins [gated_pins $output]
+  if {![llength $pins]} { error "clock gate $gate drives no register" }
+  incr gated [llength $pins]
+  lassign [location $output] x y
+  set xs [lmap pin $pins { lindex [location $pin] 0 }]
+  set ys [lmap pin $pins { lindex [location $pin] 1 }]
+  set distance [expr {abs($x - [mean $xs]) + abs($y - [mean $ys])}]
+  lappend gate_lines [format "%-60s %5d %8.1f %8.1f %8.1f %8.3f" $gate [llength $pins] $x $y $distance \
+    [arrival [get_pins $gate/CLK] clk slow]]
+}
+
+set buffers [get_cells -quiet -filter "ref_name =~ sg13g2_buf*" *]
+set tree_buffers [lmap cell $buffers {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {![llength [get_property $output clocks]]} continue
+  set cell
+}]
+
 set handle [open $::env(REPORT_FILE) w]
 puts $handle "Clock arrivals in ns, rising edge, midway between early and late"
 puts $handle ""
 puts $handle [join $lines \n]
+puts $handle ""
+puts $handle "Clock tree: [llength $tree_buffers] buffers, [llength $gates] clock gates driving $gated register and SRAM clock pins"
+puts $handle ""
+puts $handle "Clock gates: registers driven, placement in um, Manhattan distance to the registers' centre, clk arrival at the gate (slow)"
+puts $handle ""
+puts $handle [join $gate_lines \n]
 close $handle
