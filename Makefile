@@ -114,6 +114,7 @@ signoff: gds feeds eco_kit eco_gds
 	$(MAKE) --no-print-directory xsim xsim_netlist RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory banned_cells_bad || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check_release check_release_bad || status=1; \
 	echo "own checks of stubcomp_eco"; \
 	python3 scripts/check_floorplan.py $(ECO_FINAL_DEF) flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(ECO_FINAL_DEF) || status=1; \
@@ -122,8 +123,40 @@ signoff: gds feeds eco_kit eco_gds
 	$(MAKE) --no-print-directory xsim_netlist RESET_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory banned_cells || status=1; \
 	$(MAKE) --no-print-directory handoff_eco || status=1; \
+	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_ECO)/stubcomp.lef \
+	  ABSTRACT_DEF=$(ECO_FINAL_DEF) || status=1; \
 	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.0 interface
+# ------------------------------------------------------------------------------
+
+# The outline, the pins and the SRAM placement stay those of release 1.0
+# (commit 6d4d5c7), whose abstract and final DEF gave the committed reference;
+# the pin table stays doc/pin_order.rst.
+RELEASE_ABSTRACT = tests/reference/release_1.0_abstract.txt
+ABSTRACT_LEF    ?= $(BUILD)/handoff/stubcomp.lef
+ABSTRACT_DEF    ?= $(FINAL_DEF)
+PIN_TABLE        = $(BUILD)/checks/pin_order.rst
+
+.PHONY: check_release check_release_bad
+
+check_release:
+	python3 scripts/abstract_match.py check $(ABSTRACT_LEF) $(ABSTRACT_DEF) $(SRAM) $(RELEASE_ABSTRACT)
+	mkdir -p $(dir $(PIN_TABLE))
+	python3 scripts/pin_table.py $(ABSTRACT_DEF) $(PIN_TABLE)
+	diff doc/pin_order.rst $(PIN_TABLE) && echo "pin table equals doc/pin_order.rst"
+
+# A pin moved by one track in the abstract must fail the comparison
+check_release_bad: $(ABSTRACT_LEF)
+	mkdir -p $(BUILD)/checks
+	awk '/^ *PIN stub_strobe$$/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
+	  /^ *END stub_strobe$$/ {pin = 0} {print}' $< > $(BUILD)/checks/moved_pin.lef
+	! python3 scripts/abstract_match.py check $(BUILD)/checks/moved_pin.lef $(ABSTRACT_DEF) $(SRAM) \
+	  $(RELEASE_ABSTRACT) > $(BUILD)/checks/moved_pin.log
+	grep -q '^ABSTRACT MISMATCH: 1 missing, 1 new' $(BUILD)/checks/moved_pin.log
+	@echo "abstract_match.py fails on a pin moved from release 1.0's place, as it must"
 
 clean:
 	rm -rf $(BUILD)/*
