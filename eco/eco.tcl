@@ -65,7 +65,11 @@ foreach corner $::env(CORNERS) {
 }
 
 proc report_state {label} {
-  puts "eco: $label"
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} { incr cells }
+  }
+  puts "eco: $label, $cells cells without fillers"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -195,9 +199,11 @@ report_state "after the swaps"
 # Repair
 # -----------------------------------------------------------------------------
 
+# The constraints' uncertainty is the only margin, so that repair touches
+# only paths that fail
 repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
 legalize $start_state
 foreach inst $::anchored {
   $inst setPlacementStatus PLACED
