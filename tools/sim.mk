@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # sim.mk
-# Scan shift and four-state reset simulations
+# Scan shift, four-state reset and gate watch simulations
 # -----------------------------------------------------------------------------
 
 SIM_BUILD     ?= build/sim
@@ -16,7 +16,7 @@ SIM_MODELS  = $(SIM_KIT)/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/$(SRAM).v
 SIM_RUN     = timeout $(SIM_TIMEOUT) $(SIM_CMD) -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) $(SIM_MODELS)
 
-.PHONY: scan_sim scan_sim_bad xsim xsim_netlist xsim_bad
+.PHONY: scan_sim scan_sim_bad xsim xsim_netlist xsim_bad gate_sim gate_sim_bad
 
 # -----------------------------------------------------------------------------
 # Scan shift
@@ -80,3 +80,45 @@ xsim_bad: $(DESIGN_JSON) $(FLOW_DESIGN_FILES)
 	$(call RESET_CHECK,$(addprefix $(XSIM_CASE)/,$(FLOW_DESIGN_FILES)),$(SIM_BUILD)/unreset_draining)
 	[ "$$(cat $(SIM_BUILD)/unreset_draining/sim.status)" = 1 ]
 	$(call EXPECT_FAILURE,tests/cases/unreset_draining.patch,$(SIM_BUILD)/unreset_draining/sim.log)
+
+# -----------------------------------------------------------------------------
+# Clock gate enables
+# -----------------------------------------------------------------------------
+
+# The locked bench's runs $(GATE_TESTS) on sources $(1) under the gate watch,
+# in folder $(2)
+GATE_TESTS = workload registers core_reset port_reset
+GATE_BENCH = model/stubcomp_model_pkg.sv model/stubcomp_decoder_pkg.sv tb/stubcomp_tb.sv \
+  tests/gating/stubcomp_gate_watch.sv -I tb --top stubcomp_gate_watch
+
+define GATE_WATCH
+	rm -rf $(2)
+	mkdir -p $(2)
+	for test in $(3); do \
+	  $(SIM_RUN) $(1) $(GATE_BENCH) +test=$$test +period_ns=8.333 > $(2)/$$test.log 2>&1; \
+	  echo $$? > $(2)/$$test.status; \
+	  echo "$$test: $$(tail -n 1 $(2)/$$test.log)"; \
+	done
+endef
+
+gate_sim: $(DESIGN_JSON) $(FLOW_DESIGN_FILES)
+	$(call GATE_WATCH,$(FLOW_DESIGN_FILES),$(SIM_BUILD)/gates,$(GATE_TESTS))
+	for test in $(GATE_TESTS); do \
+	  grep -q '^BENCH PASS' $(SIM_BUILD)/gates/$$test.log && \
+	  [ "$$(tail -n 1 $(SIM_BUILD)/gates/$$test.log)" = "GATE WATCH PASS" ] && \
+	  [ "$$(cat $(SIM_BUILD)/gates/$$test.status)" = 0 ] || exit 1; \
+	done
+
+# Event counter gates held open, patched into a copy of the RTL, keep the
+# bench passing but must fail the watch
+GATE_CASE = $(SIM_BUILD)/cases/counter_gate_open
+
+gate_sim_bad: $(DESIGN_JSON) $(FLOW_DESIGN_FILES)
+	rm -rf $(GATE_CASE)
+	mkdir -p $(GATE_CASE)
+	cp -r rtl $(GATE_CASE)/
+	patch --quiet -d $(GATE_CASE) -p1 < tests/cases/counter_gate_open.patch
+	$(call GATE_WATCH,$(addprefix $(GATE_CASE)/,$(FLOW_DESIGN_FILES)),$(SIM_BUILD)/counter_gate_open,workload)
+	grep -q '^BENCH PASS' $(SIM_BUILD)/counter_gate_open/workload.log
+	[ "$$(cat $(SIM_BUILD)/counter_gate_open/workload.status)" = 1 ]
+	$(call EXPECT_FAILURE,tests/cases/counter_gate_open.patch,$(SIM_BUILD)/counter_gate_open/workload.log)
