@@ -581,7 +581,10 @@ northeast corner, a fifth of its area with the same aspect, is cut out for
 the link serializer and its clock multiplier. The core is sized from the
 synthesized cell area, with an allowance for scan, the clock tree and repair,
 plus the SRAMs, at 50% utilization of the L-shaped core. The figures at RTL
-freeze are recorded in the run records.
+freeze are recorded in the run records. Release 1.1 keeps release 1.0's
+outline (``flow/outline.mk``), pins and SRAM placement, so that it replaces
+release 1.0 in the chip unchanged; its smaller cell area fills less of the
+core.
 
 The SRAMs stand in two rows of four along the north and south edges of the
 west part, flush with the core edge. The north row is in R0 with its pins
@@ -679,6 +682,27 @@ and control (about 1,750) and the rest (about 2,100). No unit was cut or
 padded to move the count. Scan, the clock tree and repair add to it in the
 layout: the final layout holds 45,326 standard cells, without fill cells and
 antenna diodes (the final DEF of make gds at the RTL freeze).
+
+In release 1.1 the gated registers load whenever their gate opens, so their
+write multiplexers are gone, and the synthesized count falls to 37,149 cells
+(``make synth`` of the release 1.1 RTL). The counts by unit of both releases
+are listed below. More tables would only add to the count, so NUM_TABLES
+stays 2.
+
+====================  ==========  ==========  ======  ===========
+Unit                  1.0 cells   1.1 cells   Flops   Clock gates
+====================  ==========  ==========  ======  ===========
+lane (8)              2,787       2,794       960     8
+encoder (8)           8,133       8,154       456     0
+code tables           3,724       1,390       1,056   66
+budget controller     461         457         56      0
+compaction network    12,499      12,613      1,705   0
+frame store           8,305       7,794       806     56
+register port, file   2,225       2,147       254     8
+sequencer, resets     135         137         72      0
+top level             1,753       1,663       10      0
+total                 40,022      37,149      5,375   138
+====================  ==========  ==========  ======  ===========
 
 The budgets that decide the design are listed below. A register-to-register
 path of delay ``d`` needs ``1.05 d + 0.25 ns`` within the period.

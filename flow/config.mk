@@ -39,8 +39,8 @@ export DONT_USE_CELLS += sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# DIE_AREA, CORE_AREA and NOTCH_AREA, from the synthesis report
-include $(FLOW_BUILD)/outline.mk
+# DIE_AREA, CORE_AREA and NOTCH_AREA of release 1.0
+include flow/outline.mk
 
 export MAKE_TRACKS        = flow/tracks.tcl
 export FASTROUTE_TCL      = flow/routing_layers.tcl

@@ -15,7 +15,7 @@ SRAM_DIR           =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SLOW_LIB      =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 SYNTH_DIR          =  $(FLOW_BUILD)/synth
-FLOW_OUTLINE       =  $(FLOW_BUILD)/outline.mk
+FLOW_OUTLINE       =  flow/outline.mk
 FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/base
 FLOW_REPORTS       =  $(FLOW_BUILD)/reports
 FLOW_DESIGN_FILES  =  $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
@@ -37,7 +37,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_floorplan
 PLACE_STAGES     = 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-.PHONY: synth outline floorplan place timing picture pin_table check_floorplan check_floorplan_bad \
+.PHONY: synth outline_estimate floorplan place timing picture pin_table check_floorplan check_floorplan_bad \
   check_placed check_placed_bad early ci-flow FORCE
 
 # -----------------------------------------------------------------------------
@@ -80,10 +80,11 @@ $(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt &: $(STAMPS)/synth.sum
 # Outline
 # -----------------------------------------------------------------------------
 
-outline: $(FLOW_OUTLINE)
-
-$(FLOW_OUTLINE): $(SYNTH_DIR)/units.rpt scripts/outline.py
-	python3 scripts/outline.py $(SYNTH_DIR)/units.rpt $(FLOW_SLOW_LIB) $@
+# The outline is release 1.0's (flow/outline.mk); the estimate is what the
+# current RTL alone would be given
+outline_estimate: $(SYNTH_DIR)/units.rpt scripts/outline.py
+	python3 scripts/outline.py $(SYNTH_DIR)/units.rpt $(FLOW_SLOW_LIB) $(FLOW_BUILD)/outline_estimate.mk
+	cat $(FLOW_BUILD)/outline_estimate.mk
 
 # -----------------------------------------------------------------------------
 # Floorplan and placement
