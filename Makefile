@@ -67,7 +67,8 @@ check_commands: check_tools
 	@echo "commands, kit and flow found"
 
 ci-own: ci-flow
-	$(MAKE) --no-print-directory scan_sim scan_sim_bad xsim xsim_bad xsim_netlist hold_share hold_share_bad
+	$(MAKE) --no-print-directory scan_sim scan_sim_bad xsim xsim_bad xsim_netlist gate_sim gate_sim_bad \
+	  hold_share hold_share_bad
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
@@ -112,6 +113,7 @@ signoff: gds feeds eco_kit eco_gds
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xsim xsim_netlist RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory gate_sim gate_sim_bad || status=1; \
 	$(MAKE) --no-print-directory banned_cells_bad || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check_release check_release_bad || status=1; \

@@ -44,3 +44,25 @@ rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
 start  = "build/flow/results/ihp-sg13g2/stubcomp/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO swaps banned cells and repairs on the routed frozen block, whose outline, pins and SRAM placement stay"
+
+# ------------------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------------------
+
+# Cases around the clock gates of release 1.1 that the locked bench leaves
+# out: whole code tables written and read back, the first access after each
+# reset, a port reset swept around a window table write, the event counters
+[[extra_bench]]
+top      = "stubcomp_gating_tb"
+files    = ["tests/stubcomp_gating_tb.sv"]
+plusargs = ["+test=tables", "+test=after_reset", "+test=port_reset_sram", "+test=counters"]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Release 1.1: 25% below release 1.0's 34.0 mW, on the same workload run, mode,
+# corner and power settings
+[[goal]]
+figure = "power_mw"
+max    = 25.5
