@@ -28,6 +28,9 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 14   6d4d5c7     ECO, whole sign-off        +0.506    0.00      +0.087     n/a       0 (d)     49.8% of the L core
 15   6d4d5c7     release, frozen block      +0.745    0.00      +0.061     n/a       0 (h)     49.7% of the L core
 15   6d4d5c7     release, ECO level         +0.506    0.00      +0.087     n/a       0 (h)     49.8% of the L core
+16   367e983     GDS, power, wrong outline  n/a       n/a       n/a        n/a       not run   die 2160.00 x 1281.42 um
+16   ce45817     GDS, power and slack       +0.943    0.00      +0.047     n/a       not run   49.0% of the L core
+16   ce45817     ECO, power and slack       +0.632    0.00      +0.050     n/a       not run   49.1% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -47,5 +50,9 @@ Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
 rules. Run 14 signed off both levels from one clean checkout (SIGNOFF PASS),
 and run 15 passed the release runs of both; commit 6d4d5c7 is release 1.0.
+
+Run 16 is the first layout of release 1.1, with the clock gates, at 23.25
+mW at the block and 23.46 mW at its ECO against release 1.0's 34.0 mW; its
+first attempt had the wrong outline and was laid out again.
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.
