@@ -39,3 +39,23 @@ block's flow, so ``make`` rebuilds the same database; the DEF rebuilt in the
 working tree at commit 59a69cb equals run 11's, and the final DEFs of both
 levels rebuilt from a clean checkout in run 14 (commit 6d4d5c7) equal the
 working tree's, byte for byte.
+
+Release 1.1
+===========
+
+The RTL of release 1.1 is frozen at commit dc100a3, which added the clock
+gates for the power target of release 1.1 (the power table of run 14 is its
+reason, specification 2.5 and 8.2, design review G1 to G15). It changes no
+port and no function: the locked bench, coverage and mutants pass as they
+did. Synthesis gives 37,149 cells with NUM_TABLES = 2.
+
+The outline stays release 1.0's. ``scripts/outline.py`` would size a
+2160.00 x 1281.42 um die for the smaller netlist, so the outline is held in
+``flow/outline.mk`` from commit ce45817 on, and the pins and SRAMs, placed
+from it, keep their places (``make check_release``). The utilization of the
+L core on the final DEF is 49.0% (run 16).
+
+The layout of release 1.1 is built by ``make gds`` at commit ce45817 and
+later, and its ECO by ``make eco_gds`` with the margin-free repair of commit
+367e983. The rebuilt final DEFs of both levels in the closing run are
+compared with the working tree's in its record.

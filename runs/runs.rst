@@ -31,6 +31,8 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 16   367e983     GDS, power, wrong outline  n/a       n/a       n/a        n/a       not run   die 2160.00 x 1281.42 um
 16   ce45817     GDS, power and slack       +0.943    0.00      +0.047     n/a       not run   49.0% of the L core
 16   ce45817     ECO, power and slack       +0.632    0.00      +0.050     n/a       not run   49.1% of the L core
+17   8122726     GDS, whole sign-off        +0.943    0.00      +0.047     n/a       0 (d)     49.0% of the L core
+17   8122726     ECO, whole sign-off        +0.632    0.00      +0.050     n/a       0 (d)     49.1% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.

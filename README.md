@@ -12,81 +12,112 @@ the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout, run 14](doc/images/stubcomp_route.png)
 
-The picture is the routed layout of the frozen block, drawn by `make
+The picture is the routed layout of release 1.0, drawn by `make
 picture_route` from the final database of run 14 (commit 6d4d5c7; metal fill
-is not drawn): the L-shaped core with the notch at the northeast for the
+is not drawn); release 1.1 has the same outline, pins and SRAMs, and its
+picture is not yet redrawn: the L-shaped core with the notch at the northeast for the
 link serializer, the two SRAM rows facing the band between them, stub pins
 on the west edge, frame pins on the notch's inner edges, and the register
 port, clocks and scan on the south edge. The ECO level's layout differs
 from it only in the ECO's swapped and added cells and their wires.
 
+## Releases
+
+Each release is named by its commit. Release 1.1 is a drop-in replacement
+for release 1.0: the outline, the pins and their order, the SRAM placement,
+the port timing and the function are the same, and it adds clock gates to
+cut the power (specification, section 2.5).
+
+| Release | Commit | Sign-off | Power, `stubcomp` / `stubcomp_eco` |
+|---|---|---|---|
+| 1.0 | 6d4d5c7 | runs 14 and 15 ([14](runs/14_signoff.rst), [15](runs/15_release.rst)) | 34.0 / 34.3 mW |
+| 1.1 | 8122726 | run 17 ([17](runs/17_signoff.rst)); release runs (18) to come | 23.25 / 23.46 mW |
+
+At each commit one `make signoff` from a clean checkout printed SIGNOFF PASS
+for both levels. `signoff run --release` passed on both for release 1.0;
+for release 1.1 the release runs (run 18) are not yet made. The records of a
+release are in the commits after it. Release 1.0 rebuilds from its own
+commit in a working tree of its own, beside this one, and without
+`--record`, so that its own recorded figures are the ones compared:
+
+    git worktree add ../stubcomp-1.0 6d4d5c7 && cd ../stubcomp-1.0
+    make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 6"
+
+At that commit the outline is sized from the synthesis report, which gives
+release 1.0's outline for its RTL.
+
 ## Status
 
-**Release 1.0 is commit 6d4d5c7** (tag `v1.0`). At that commit one `make
-signoff` from a clean checkout printed SIGNOFF PASS for both levels (run 14,
-[runs/14_signoff.rst](runs/14_signoff.rst)), and `signoff run --release`
-passed on both (run 15, [runs/15_release.rst](runs/15_release.rst)). The
-figures below come from run 14.
+**Release 1.1 is commit 8122726.** Both levels are **signed off** there (run
+17, SIGNOFF PASS, the kit's DRC deck with its extra rules run to the end)
+and their release runs (run 18) are still to be made. The figures below come
+from run 17.
 
-- `stubcomp`, the frozen block: **signed off** (SIGNOFF PASS, 29 checks
-  passed, the kit's DRC deck with its extra rules run to the end). The RTL is
-  frozen at commit 0b3a3e9 and the layout at commit 0eed20b
-  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- `stubcomp_eco`, the kit's yield update taken by an ECO on the frozen
-  block's routed database: **signed off** (SIGNOFF PASS, 30 checks passed,
-  the frozen check among them). No banned cell is left, and the outline, pins
-  and macro placement are the frozen block's. What the ECO changed is in
-  [runs/12_eco.rst](runs/12_eco.rst).
+- `stubcomp`, the block: RTL of release 1.1 frozen at commit dc100a3, the
+  outline held at release 1.0's from commit ce45817
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). The gates and their power
+  are in [runs/16_gating.rst](runs/16_gating.rst).
+- `stubcomp_eco`, the kit's yield update taken by an ECO on the block's
+  routed database: no banned cell is left, and the outline, pins and macro
+  placement are the block's. Its repair now uses no margin of its own and
+  added one hold buffer (run 16).
 
-The targets below are the locked limits, the same for both levels.
+The targets below are the locked limits, the same for both levels, and the
+power goal of release 1.1, which both sign-off configurations carry.
 
-| Target | Limit | stubcomp (run 14) | stubcomp_eco (run 14) |
+| Target | Limit | stubcomp 1.1 (run 17) | stubcomp_eco 1.1 (run 17) |
 |---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +0.745 ns, TNS 0, func; shift +5.90 ns | +0.506 ns, TNS 0, func; shift +5.78 ns |
-| Hold, fast corner | >= 0 | +0.061 ns, func and shift | +0.087 ns, func and shift |
-| Register-port clock | 10 MHz, asynchronous | crossings listed and bounded | the same |
-| Setup / hold uncertainty | 250 ps / 50 ps | in the constraints of both modes | the same constraints |
-| Port delays | stubs 3.75 ns, frames 2.9 ns, register port 50 ns | met from the mean clock arrival | met |
-| Port registers near the mean arrival | within 300 ps | stub 0.05, frame 0.02, register 0.01 ns (slow) | stub 0.04, frame 0.02, register 0.01 ns (slow) |
-| Modes | func and scan shift at 25 MHz | both timed at every corner | both timed at every corner |
-| Full scan, clock gate per lane | every flop | 9 chains, 5,375 flops, shift simulation passes | the same chains, shift simulation passes |
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +0.943 ns, TNS 0 | +0.632 ns, TNS 0 |
+| Hold, fast corner | >= 0 | +0.047 ns | +0.050 ns |
+| Power, `workload` run, typical corner (goal of release 1.1) | at most 25.5 mW | 23.25 mW (1.0: 34.01) | 23.46 mW (1.0: 34.27) |
+| Port registers near the mean arrival | within 300 ps | stub 0.064 ns (slow) | stub 0.067 ns (slow) |
+| Full scan, clock gate per lane | every flop | 9 chains, 5,375 flops, shift simulation passes; 138 gates open in shift | the same |
 | Throughput | 24 stubs per crossing | 24 (bench `workload`) | 24 |
-| First frame word after last stub | <= 14 cycles | 11 (bench `workload`) | 11 |
-| Cells | about 33,000 (estimate) | 40,022 synthesized with NUM_TABLES = 2 (planned size derived in the specification, section 8.1) | the same netlist, 351 cells added in the layout |
-| Outline | 2,834,200 um2 at most | 2185.92 x 1296.54 um, 2,834,133 um2 | the same outline |
-| Utilization at RTL freeze | 50% | 49.7% of the L-shaped core | 49.8% |
+| First frame word after last stub | <= 14 cycles | 11 | 11 |
+| Cells | about 33,000 (estimate) | 37,149 synthesized with NUM_TABLES = 2 | the same netlist |
+| Outline | 2,834,200 um2 at most | 2185.92 x 1296.54 um, release 1.0's | the same |
+| Utilization | 50% | 49.0% of the L-shaped core | 49.1% |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5 | nothing above Metal5 |
-| Static IR drop | 3% per rail | 0.064% (0.77 mV) at 34.0 mW | 0.066% (0.79 mV) at 34.3 mW |
-| Hold buffers | < 8% of cell area | 0.62% | 0.70% |
-| DRC, LVS | clean, no waiver | 0 markers, kit deck with extra rules; LVS clean | 0 markers, kit deck with extra rules; LVS clean |
-| Kit update | no banned cell, all targets | 345 banned instances (released kit) | none; frozen outline, pins and placement kept |
+| Static IR drop | 3% per rail | passed (run 17) | passed (run 17) |
+| Hold buffers | < 8% of cell area | 0.60% | 0.59% |
+| DRC, LVS | clean, no waiver | kit deck with extra rules clean; LVS clean | the same |
+| Kit update | no banned cell, all targets | banned cells present (released kit) | none; outline, pins and placement kept |
 
-Closed: the specification with the derived planned size, the interface and the
-design review table; the RTL at full size with NUM_TABLES set, frozen; the
-reference model and the 12-run bench (all pass, coverage 100% of lines and
-branches, mutants 30 of 30 and 20 of 20); the constraints of both modes; the
-flow from synthesis to GDS with scan, clock tree, routing, antenna repair and
-fill; the whole sign-off of both levels and their own checks (run 14); the
-release runs of both levels (run 15); the kit update by script and the ECO as
-a stage of make, with its sign-off configuration, own checks and views; the
+Closed: the specification with the clock gates and the power budget, the
+interface and the design review record with the findings of release 1.1
+(G1 to G15); the RTL at full size with NUM_TABLES set and its clock gates;
+the reference model and the 12-run bench, locked as in release 1.0 (all
+pass, coverage 100% of lines and branches, mutants within their bars); the
+extra bench of release 1.1 (`tests/stubcomp_gating_tb.sv`, four runs) and
+the gate watch (`make gate_sim`); the constraints of both modes; the flow
+from synthesis to GDS with scan, clock tree through the gates, routing,
+antenna repair and fill; the whole sign-off of both levels and their own
+checks (run 17); the ECO as a stage of make; the
 integration views of both levels (`make handoff`, `make handoff_eco`,
-[doc/integration.rst](doc/integration.rst)).
+[doc/integration.rst](doc/integration.rst)), whose outline, pins and SRAM
+placement equal release 1.0's (`make check_release`).
 
 Open, and left as they are at the release: the block's density is left to
 the chip for the rules that count the notch or the block's Activ (every
 window inside the L passes; [runs/10_density.rst](runs/10_density.rst),
 doc/integration.rst section 4). The drop order holds within a cycle only,
 since words of earlier cycles are already packed (design review R7). The cell
-count is above the estimate at every allowed table count (run 01).
+count is above the estimate at every allowed table count (run 01; 37,149
+cells at two tables in release 1.1).
 
-Known weaknesses: the ECO's repair reads its own extraction with the
-sign-off's corner factors (1.12 and 0.88), not the sign-off's corner
-parasitics; its hold margin of 0.05 ns padded 102 endpoints with 83 buffers
-although none violated. The two sign-off runs inside `make signoff` write
-`runs/signoff.csv` at their ends without a lock between them. The density
-script matched the deck's figures on the windows compared, not on every
-window. The timing models leave out the constraints' `-through` and `-to`
-exceptions, and the shift mode is not modelled.
+Known weaknesses: the sign-off's mutant draw leaves mutant 93 (an event
+counter's gate held open, which only costs power) a survivor, because a
+bench that the sign-off runs may use the ports alone; the gate watch, an own
+check outside the sign-off, catches it (`make gate_sim_bad`). `scan_en` to
+the gates' test enables is not timed in either mode (design review G12).
+The clock tree has 1,537 buffers against 905 in release 1.0, since the tree
+builder balances the ungated branches against the gated ones (run 16). The
+ECO's repair reads its own extraction with the sign-off's corner factors
+(1.12 and 0.88), not the sign-off's corner parasitics. The two sign-off runs
+inside `make signoff` write `runs/signoff.csv` at their ends without a lock
+between them. The density script matched the deck's figures on the windows
+compared, not on every window. The timing models leave out the constraints'
+`-through` and `-to` exceptions, and the shift mode is not modelled.
 
 ## Build and test
 
@@ -103,16 +134,17 @@ sign-off on the placed DEF; then the scan shift and four-state simulations of
 the placed netlist and the hold-share check, each with its failing case; and
 last the ECO's part (`make ci-eco`): the kit update files, the early sign-off
 of `stubcomp_eco` on the placed DEF, and the banned-cell check failing on it.
-It takes about six minutes. `make signoff` rebuilds the block and its ECO to
+It takes about six minutes, the gate watch (`make gate_sim`) and its failing
+case among the own simulations. `make signoff` rebuilds the block and its ECO to
 GDS, runs the whole sign-off of both levels side by side, the own checks on
 each final layout and the integration views of both, and prints each verdict
-(3 hours and 16 minutes in run 14, most of it the kit's DRC deck, whose
+(3 hours and 24 minutes in run 17, most of it the kit's DRC deck, whose
 latch-up rules run on one core for about 170 minutes); give it
 `SIGNOFF_ARGS="--record -j 6"`, since the options go to both runs. The
 release runs are then `signoff run signoff/stubcomp.toml --release` and the
 same for `signoff/stubcomp_eco.toml`, on the build that `make signoff` left;
 they compare the figures with `runs/signoff.csv` and leave out the deck's
-extra rules (run 15). The flow targets must not be called with `make -j`,
+extra rules (run 18). The flow targets must not be called with `make -j`,
 which lets the stages of the stock flow overlap.
 Other targets:
 
@@ -125,6 +157,9 @@ Other targets:
 | `make equiv`, `make early` | equivalence and early sign-off |
 | `make cts`, `make route`, `make gds` | clock tree, routing, final layout and GDS |
 | `make clock_report`, `make scan_sim`, `make xsim`, `make hold_share` | own checks |
+| `make gate_sim`, `make gate_sim_bad` | the locked bench under the gate watch, which compares every clock gate's enable with its rule, and its failing case |
+| `make check_release`, `make check_release_bad` | outline, pins and SRAM placement against release 1.0's, and the pin table against `doc/pin_order.rst`; the failing case |
+| `make outline_estimate` | the outline that `scripts/outline.py` would size for the current RTL (the flow keeps release 1.0's, `flow/outline.mk`) |
 | `make scan_sim`, `make xsim`, `make xsim_netlist` | scan shift through every chain, four-state reset run of the RTL and of a netlist ([tools/README.rst](tools/README.rst)) |
 | `make hold_share` | share of cell area in hold buffers, from the DEF or netlist in `HOLD_DESIGN` |
 | `make handoff`, `make handoff_bad` | integration views of the final layout in `build/handoff` (GDS, LEF, netlists, Liberty and SPEF for three corners, SDC for both modes), checked against each other, and the check's failing cases |
@@ -152,7 +187,7 @@ kit in `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model and frame decoder |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench, locked as in release 1.0 |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings and hooks, make targets |
 | `eco/` | kit update, ECO stage and banned-cell check |
@@ -161,4 +196,4 @@ kit in `$PDK_ROOT`.
 | `signoff/` | sign-off configurations of both levels and the locked limits |
 | `doc/` | specification, interface, design review, pin order |
 | `runs/` | run table and run records |
-| `tests/cases/` | bad inputs that the own checks must fail on |
+| `tests/` | the extra bench, the gate watch (`tests/gating/`), release 1.0's interface (`tests/reference/`) and bad inputs that the own checks must fail on (`tests/cases/`) |
