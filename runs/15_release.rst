@@ -2,10 +2,11 @@
 Run 15: Release 1.0
 ==========================
 
-Release 1.0 is commit 6d4d5c7, tagged ``v1.0``. At that commit, ``make
-signoff`` from a clean checkout printed SIGNOFF PASS for both levels (run
-14). In the same clone and on the build that run left, with nothing
-rebuilt, the release runs of both levels were made side by side::
+Release 1.0 is commit 6d4d5c7 (the repository carries no tag for it). At
+that commit, ``make signoff`` from a clean checkout printed SIGNOFF PASS
+for both levels (run 14). In the same clone and on the build that run
+left, with nothing rebuilt, the release runs of both levels were made
+side by side::
 
   signoff run signoff/stubcomp.toml --release -j 6 --out build/release/stubcomp
   signoff run signoff/stubcomp_eco.toml --release -j 6 --out build/release/stubcomp_eco

@@ -102,6 +102,7 @@ the swaps (318 AND-OR cells split into two, 101 delay cells lengthened, no
 buffer. Release 1.0's repair with a 0.05 ns margin had added 83 buffers at
 102 endpoints.
 
-Not run here: the rest of the sign-off (run 17), the DRC deck and LVS, and
-the design review's finding G14, the gating of the compaction network's last
-stages, which the target did not need.
+Not run here: the worst path tables (run record 18, with the sign-off's
+parasitics), the rest of the sign-off (runs 17 and 18), the DRC deck and
+LVS, and the design review's finding G14, the gating of the compaction
+network's last stages, which the target did not need.

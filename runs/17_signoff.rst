@@ -36,6 +36,8 @@ must), the views, and ``check_release`` (outline, 271 pin shapes and eight
 SRAM placements as in release 1.0, pin table equal to ``doc/pin_order.rst``)
 with its failing case.
 
-Not run: the release runs of release 1.1 (run 18), the worst path table of
-this run's own parasitics (run 16's is from an identical layout), and the
-README picture from this run's database.
+Not run: the release runs of release 1.1, the worst path table of this
+run's own parasitics, and the README picture from this run's database. This
+run's build was lost with its machine before they were made. Run 18
+repeated the sign-off at the same commit with the same figures and gives
+the worst paths and the picture, and run 19 made the release runs.

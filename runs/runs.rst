@@ -33,20 +33,25 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 16   ce45817     ECO, power and slack       +0.632    0.00      +0.050     n/a       not run   49.1% of the L core
 17   8122726     GDS, whole sign-off        +0.943    0.00      +0.047     n/a       0 (d)     49.0% of the L core
 17   8122726     ECO, whole sign-off        +0.632    0.00      +0.050     n/a       0 (d)     49.1% of the L core
+18   8122726     GDS, whole sign-off        +0.943    0.00      +0.047     n/a       0 (d)     49.0% of the L core
+18   8122726     ECO, whole sign-off        +0.632    0.00      +0.050     n/a       0 (d)     49.1% of the L core
+19   8122726     release, frozen block      +0.943    0.00      +0.047     n/a       0 (h)     49.0% of the L core
+19   8122726     release, ECO level         +0.632    0.00      +0.050     n/a       0 (h)     49.1% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
 (b) The kit deck had not finished (run record 06).
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
-(d) The kit deck with the extra rules, run to the end (run records 08 and 14).
+(d) The kit deck with the extra rules, run to the end (run records 08, 14,
+    17 and 18).
 (e) Density rules only, on the layout of run 08 (run record 09).
 (f) Density rules only, with the denser fill; each failing window reaches
     into the notch (run record 10).
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
 (h) The kit deck without its extra rules, as a release run of over 10,000
-    cells runs it (run record 15).
+    cells runs it (run records 15 and 19).
 
 Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
@@ -55,6 +60,11 @@ and run 15 passed the release runs of both; commit 6d4d5c7 is release 1.0.
 
 Run 16 is the first layout of release 1.1, with the clock gates, at 23.25
 mW at the block and 23.46 mW at its ECO against release 1.0's 34.0 mW; its
-first attempt had the wrong outline and was laid out again.
+first attempt had the wrong outline and was laid out again. Run 17 signed
+off both levels of release 1.1 from a clean checkout of commit 8122726. Its
+build was lost with the machine, so run 18 repeated the sign-off from a
+clean checkout of the same commit on the replacement machine, with the same
+figures, and run 19 passed the release runs of both levels on run 18's
+build.
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.

@@ -10,12 +10,11 @@ When a frame has no room, the largest bends of a cycle are dropped first and
 counted. The specification is [doc/specification.rst](doc/specification.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run 14](doc/images/stubcomp_route.png)
+![Routed layout, run 18](doc/images/stubcomp_route.png)
 
-The picture is the routed layout of release 1.0, drawn by `make
-picture_route` from the final database of run 14 (commit 6d4d5c7; metal fill
-is not drawn); release 1.1 has the same outline, pins and SRAMs, and its
-picture is not yet redrawn: the L-shaped core with the notch at the northeast for the
+The picture is the routed layout of release 1.1, drawn by `make
+picture_route` from the final database of run 18 (commit 8122726; metal fill
+is not drawn): the L-shaped core with the notch at the northeast for the
 link serializer, the two SRAM rows facing the band between them, stub pins
 on the west edge, frame pins on the notch's inner edges, and the register
 port, clocks and scan on the south edge. The ECO level's layout differs
@@ -31,12 +30,14 @@ cut the power (specification, section 2.5).
 | Release | Commit | Sign-off | Power, `stubcomp` / `stubcomp_eco` |
 |---|---|---|---|
 | 1.0 | 6d4d5c7 | runs 14 and 15 ([14](runs/14_signoff.rst), [15](runs/15_release.rst)) | 34.0 / 34.3 mW |
-| 1.1 | 8122726 | run 17 ([17](runs/17_signoff.rst)); release runs (18) to come | 23.25 / 23.46 mW |
+| 1.1 | 8122726 | runs 17, 18 and 19 ([17](runs/17_signoff.rst), [18](runs/18_signoff.rst), [19](runs/19_release.rst)) | 23.25 / 23.46 mW |
 
-At each commit one `make signoff` from a clean checkout printed SIGNOFF PASS
-for both levels. `signoff run --release` passed on both for release 1.0;
-for release 1.1 the release runs (run 18) are not yet made. The records of a
-release are in the commits after it. Release 1.0 rebuilds from its own
+At each commit `make signoff` from a clean checkout printed SIGNOFF PASS
+for both levels, and `signoff run --release` then passed on both. Release
+1.1 was signed off twice, since the build of run 17 was lost with its
+machine before the release runs: run 18 repeated it at the same commit with
+the same figures, and run 19 is the release runs on its build. The records
+of a release are in the commits after it. Release 1.0 rebuilds from its own
 commit in a working tree of its own, beside this one, and without
 `--record`, so that its own recorded figures are the ones compared:
 
@@ -45,13 +46,15 @@ commit in a working tree of its own, beside this one, and without
 
 At that commit the outline is sized from the synthesis report, which gives
 release 1.0's outline for its RTL.
+Release 1.1 rebuilds the same way from commit 8122726, with its figures
+compared against its own `runs/signoff.csv`.
 
 ## Status
 
-**Release 1.1 is commit 8122726.** Both levels are **signed off** there (run
-17, SIGNOFF PASS, the kit's DRC deck with its extra rules run to the end)
-and their release runs (run 18) are still to be made. The figures below come
-from run 17.
+**Release 1.1 is commit 8122726.** Both levels are **signed off** there
+(runs 17 and 18, SIGNOFF PASS, the kit's DRC deck with its extra rules run
+to the end), and the release runs of both passed (run 19). The figures
+below come from run 18, which equal run 17's.
 
 - `stubcomp`, the block: RTL of release 1.1 frozen at commit dc100a3, the
   outline held at release 1.0's from commit ce45817
@@ -65,7 +68,7 @@ from run 17.
 The targets below are the locked limits, the same for both levels, and the
 power goal of release 1.1, which both sign-off configurations carry.
 
-| Target | Limit | stubcomp 1.1 (run 17) | stubcomp_eco 1.1 (run 17) |
+| Target | Limit | stubcomp 1.1 (run 18) | stubcomp_eco 1.1 (run 18) |
 |---|---|---|---|
 | Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +0.943 ns, TNS 0 | +0.632 ns, TNS 0 |
 | Hold, fast corner | >= 0 | +0.047 ns | +0.050 ns |
@@ -78,7 +81,7 @@ power goal of release 1.1, which both sign-off configurations carry.
 | Outline | 2,834,200 um2 at most | 2185.92 x 1296.54 um, release 1.0's | the same |
 | Utilization | 50% | 49.0% of the L-shaped core | 49.1% |
 | Signal layers | Metal1 to Metal5 | nothing above Metal5 | nothing above Metal5 |
-| Static IR drop | 3% per rail | passed (run 17) | passed (run 17) |
+| Static IR drop | 3% per rail | 0.053% (VSS), 0.047% (VDD) | 0.053% (VSS), 0.048% (VDD) |
 | Hold buffers | < 8% of cell area | 0.60% | 0.59% |
 | DRC, LVS | clean, no waiver | kit deck with extra rules clean; LVS clean | the same |
 | Kit update | no banned cell, all targets | banned cells present (released kit) | none; outline, pins and placement kept |
@@ -92,7 +95,7 @@ extra bench of release 1.1 (`tests/stubcomp_gating_tb.sv`, four runs) and
 the gate watch (`make gate_sim`); the constraints of both modes; the flow
 from synthesis to GDS with scan, clock tree through the gates, routing,
 antenna repair and fill; the whole sign-off of both levels and their own
-checks (run 17); the ECO as a stage of make; the
+checks (runs 17 and 18) and the release runs (run 19); the ECO as a stage of make; the
 integration views of both levels (`make handoff`, `make handoff_eco`,
 [doc/integration.rst](doc/integration.rst)), whose outline, pins and SRAM
 placement equal release 1.0's (`make check_release`).
@@ -138,13 +141,14 @@ It takes about six minutes, the gate watch (`make gate_sim`) and its failing
 case among the own simulations. `make signoff` rebuilds the block and its ECO to
 GDS, runs the whole sign-off of both levels side by side, the own checks on
 each final layout and the integration views of both, and prints each verdict
-(3 hours and 24 minutes in run 17, most of it the kit's DRC deck, whose
-latch-up rules run on one core for about 170 minutes); give it
+(1 hour and 22 minutes in run 18 and 3 hours and 24 minutes on the slower
+machine of run 17, most of it the kit's DRC deck, whose latch-up rules run
+on one core); give it
 `SIGNOFF_ARGS="--record -j 6"`, since the options go to both runs. The
 release runs are then `signoff run signoff/stubcomp.toml --release` and the
 same for `signoff/stubcomp_eco.toml`, on the build that `make signoff` left;
 they compare the figures with `runs/signoff.csv` and leave out the deck's
-extra rules (run 18). The flow targets must not be called with `make -j`,
+extra rules (run 19). The flow targets must not be called with `make -j`,
 which lets the stages of the stock flow overlap.
 Other targets:
 
