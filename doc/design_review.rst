@@ -305,6 +305,125 @@ that compares every new gate's enable with the specification's.
        16 flops' clock.
      - bench ``registers``; bench ``gating``, run ``counters``
 
+1.2 Spare cells and revision B
+------------------------------
+
+Specification section 9 (spare cells, the metal-only ECO and revision B) and
+the revision B rows of the interface description were reviewed from those
+documents and the requirements alone, before the spare-cell script and the
+patch, by working these cases through them: an increment of 8 from 0xFFF9, a
+clear in a wrap's cycle, a spare flop in scan shift and under each reset, a
+spare gate's tied inputs in LVS and four-state simulation, the longest ECO
+wire at the slow corner with the kit update, hold on a new path at the fast
+corner, and the base layers after rerouting. The cases that held are not
+listed. The findings are in the table below.
+
+.. list-table:: Review findings on spare cells and revision B
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The mapping disconnects the saturation term from OR-type inputs and
+       leaves them open: at 0xFFF9 + 8 bits 15 to 1 read X in a four-state
+       netlist simulation, and an open gate input draws current in silicon.
+     - high
+     - Specification 9.2 step 2: an input that loses its driver is tied to
+       the constant that keeps the rest of its function, at most eight pins
+       to a tie cell.
+     - revision B netlist: sign-off ``gatesim`` from random and all-ones
+       starts, and ``make xsim_netlist`` on it
+   * - S2
+     - The setup claim takes release 1.1's margin and one wire, but a spare
+       gate in a path needs a wire to it and one back (2 x 190 um, about 0.36
+       ns with an ``sg13g2_inv_1``) plus its own delay, on release 1.2's kit-
+       update database.
+     - medium
+     - Specification 9.1 counts two wires and the gate, and takes the margin
+       of the release's own kit-update ECO.
+     - worst paths through every ``spare_*`` cell of revision B at the slow
+       corner, in the run record; sign-off ``slack``
+   * - S3
+     - A spare flop taken into use gets a clock leaf with a ninth sink,
+       misses full scan, and the name-based exclusion hides it from the scan
+       check.
+     - medium
+     - The scan trace and the floorplan check leave out a ``spare_*`` flop
+       only while its clock pin is on a low tie net. Specification 9.1 says
+       how a used spare flop joins a chain and takes its clock.
+     - ``make scan_trace_spare_bad`` and ``make check_floorplan_bad`` (a
+       spare whose clock tie became a buffer fails both)
+   * - S4
+     - The claim that hold can only improve is false: a driver that loses
+       loads gets faster and a new path through a spare gate has its own
+       delay. A metal-only change has no delay cells.
+     - medium
+     - Claim removed from specification 9.2; hold is timed at the fast corner
+       with the revision's parasitics, and a miss is repaired by a detour or
+       a spare buffer.
+     - sign-off ``slack`` (hold, fast corner) of ``stubcomp_metal``
+   * - S5
+     - The spare flop is not dont_touch, and dont_touch does not keep a cell
+       in place, so the claim that the kit-update ECO keeps every cluster is
+       not shown.
+     - medium
+     - Kept without dont_touch: the clock tree builder stops on a dont_touch
+       register (ODB-0370). Dead logic is removed only at the floorplan,
+       before the spares. The run record counts the spares and their places
+       at each level.
+     - spare count and places of each level's final DEF in the run record
+   * - S6
+     - Timing analysis lists the 50 spare flops' clock pins as unclocked
+       register pins.
+     - low
+     - Stated in specification 9.1: exactly the 50 ``spare_*/CLK`` pins, on
+       tie nets. Their data pins are constants and no endpoint.
+     - ``make check_placed`` (no unconstrained endpoint); sign-off ``slack``
+   * - S7
+     - Each cluster has only three tie-low cells, all with seven loads, so
+       tying 16 pins a counter pin by pin needs more constants than one
+       cluster offers, and the mapping is not written.
+     - low
+     - A spare gate with its inputs tied low gives a constant one, and the
+       cluster's tie-high is unloaded. The ECO script takes constants from
+       the nearest clusters and keeps every tie net at eight loads or fewer;
+       the mapping is in the run record.
+     - sign-off ``electrical`` (fanout) of ``stubcomp_metal``
+   * - S8
+     - The frozen comparison names no reference and no layers.
+     - medium
+     - The reference is the kit-update ECO's final layout of the same build;
+       the sign-off's ``base_layers`` keeps the same cells in the same
+       places, fillers included (specification 9.2 step 4).
+     - sign-off ``frozen`` of ``stubcomp_metal``
+   * - S9
+     - A counter cannot be preset, so FRAME_COUNT takes 1,572,864 cycles to
+       wrap, and a bench on the ports cannot aim a clear at the wrap's cycle.
+     - low
+     - The revision B bench drives each counter across the wrap from its
+       ports and states the cycle its clear and read land in; what it cannot
+       aim is listed in its record.
+     - revision B extra bench runs
+   * - S10
+     - A spare input's new wire of up to 190 um on the lowest layers can
+       break the antenna rule, and no diode can be added.
+     - low
+     - Specification 9.2: repaired by moving the wire up a layer near the
+       gate.
+     - sign-off ``antennas`` of ``stubcomp_metal``
+   * - S11
+     - The equivalence reference is a new synthesis of the patched RTL, which
+       is itself not proved against the RTL.
+     - low
+     - The sign-off proves the revision B netlist against both the patched
+       RTL's synthesis (``equiv``) and the patched RTL (``rtl``), with scan
+       enable low.
+     - sign-off ``equiv`` and ``rtl`` of ``stubcomp_metal``
+
 2 Verification plan
 ===================
 

@@ -105,6 +105,22 @@ Address  Name            Access  Content
 THRESHOLDi has address 0x08 + i, so THRESHOLD1 is at 0x09. The counters
 are 16 bits and saturate at 0xFFFF. A write of any value clears a counter.
 
+Revision B, a metal-only change of release 1.2, differs in the registers
+listed below and nowhere else.
+
+===========  =============  ==========================================
+Address      Name           Revision B
+===========  =============  ==========================================
+0x00         ID             0x5C00 + NUM_TABLES x 16 + 2 (0x5C22)
+0x10 - 0x14  five counters  wrap modulo 2^16 instead of saturating
+===========  =============  ==========================================
+
+A revision B counter adds its cycle's increment modulo 2^16, so an
+increment of 8 at 0xFFF9 gives 0x0001, and software takes a rate from the
+difference of two reads less than one wrap apart. The collision rules of
+section 5 stand: a clear in the cycle of a wrap leaves that cycle's
+increment, and a read in that cycle returns the value before it.
+
 CODE_ADDR entries 33 to 63 are unmapped: a data access there reads 0,
 writes nothing and still increments the address. A code table that does not
 exist (table NUM_TABLES or more) is unmapped in the same way.

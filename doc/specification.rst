@@ -611,8 +611,9 @@ from it.
 7 Test
 ======
 
-Every flop is a scan flop, gated registers included: every clock gate is
-open in ``shift`` (section 2.5). Nine chains are stitched by location after a first
+Every functional flop is a scan flop, gated registers included: every clock
+gate is open in ``shift`` (section 2.5). The unused spare flops of section 9.1
+are scan flops too, but join no chain until an ECO uses them. Nine chains are stitched by location after a first
 global placement: eight balanced chains on ``clk`` and one holding the
 ``reg_clk`` flops, so no chain crosses a clock domain, and no chain ends on a
 synchronizer's first stage. ``scan_en`` is buffered as a tree. The ports
@@ -761,8 +762,148 @@ The plan's payload figure counts about two words written per cycle and the
 whole bank in a frame's first cycle, about 45 of the 768 bank flops clocked
 in an average cycle.
 
-9 Design review
-===============
+9 Spare cells and revision B
+============================
+
+9.1 Spare cells
+---------------
+
+From release 1.2 the base layers carry spare cells, so that a late fix of
+the function changes metal and via masks only. They stand in clusters on a
+regular grid over the L-shaped core. Each cluster holds the cells listed
+below, with every input tied low.
+
+================  =====  =======  ==================================================
+Cell              Count  um2      Use
+================  =====  =======  ==================================================
+sg13g2_inv_1      2      10.89    inversion, a constant one from a tied input
+sg13g2_nand2_1    1      7.26     two-input logic
+sg13g2_nor2_1     1      7.26     two-input logic
+sg13g2_a21oi_1    1      9.07     an added term in a sum of products
+sg13g2_o21ai_1    1      9.07     an added term in a product of sums
+sg13g2_mux2_1     1      18.14    a select, a held value
+sg13g2_buf_1      1      7.26     a repeater on a long ECO wire
+sg13g2_sdfrbp_1   1      68.95    a register, the flop with reset that the design
+                                  uses throughout
+sg13g2_tielo      3      21.77    the low level of the 21 inputs above
+sg13g2_tiehi      1      7.26     a constant one for an ECO, unloaded
+total             13     166.92
+================  =====  =======  ==================================================
+
+The cells' fanout limit is eight, so the 21 inputs take three low tie cells.
+None of these cells is banned by the kit update, so the kit-update ECO keeps
+every cluster as it is.
+
+The cluster count and pitch follow from three figures of release 1.1 (run
+record 18): the standard-cell area of 713,900 um2, the free part of the core
+(the L less the SRAM rows and the channels between them, about 1.78 mm2) and
+the setup margin of +0.943 ns at the slow corner, of which at least 0.60 ns
+is left with every wire's capacitance raised by 10%. A cluster per 200 um
+of core in each direction gives 11 columns of 196.9 um and 7 rows of
+182.0 um. Grid points inside an SRAM, a channel or the notch are left out,
+which leaves 50 clusters: 8,346 um2, 1.17% of the standard-cell area. About
+1% is the usual provision for a block that is taped out with its function
+signed off. No point of the logic is then more than 190 um (Manhattan) from
+a cluster, and an ECO wire of 200 um carries 42.6 fF at the slow corner
+(0.173 fF/um, times 1.10 for the kit update and 1.12 for the corner). A
+spare gate in a path needs a wire to it and one back, so at worst two such
+wires: with ``sg13g2_inv_1`` at about 4.3 ns/pF they add about 0.36 ns,
+plus the gate's own 0.1 to 0.2 ns, against the 0.60 ns. The margin that
+counts is that of the release's own kit-update ECO, which the run record
+gives, and every path through a ``spare_*`` cell is reported at the slow
+corner after the ECO.
+
+The clusters are created right after global placement, before the cells are
+legalized, by ``flow/spare_cells.tcl``. It reads the core, the SRAMs and the
+placement blockages from the database, drops the grid points that fall on
+them, and places each cluster's cells in a row around its point. Their names
+are ``spare_<cluster>_<cell>`` (``spare_07_nand2``, ``spare_07_tielo_1``).
+Every spare gate and tie cell is marked dont_touch, so repair and the
+kit-update ECO leave them alone. The flop is not, because the clock tree
+builder stops on a dont_touch register (ODB-0370).
+Dead logic is removed only at the floorplan, before the spares exist. Like
+any cell, a spare can be moved by a later legalization, so the run record
+gives their count and places in the final layout of each level.
+
+The spare flop's clock, data, scan data, scan enable and reset inputs are
+all tied low. It is therefore held in reset: its output is 0 from the start
+of every simulation, four-state included, whatever the clocks do. Its clock
+input is on a tie net, so it is no clock-tree sink. In timing analysis its
+clock pin is an unclocked register pin (50 of them, all ``spare_*/CLK``),
+and its data pin is a constant, so it is no endpoint. It joins no scan
+chain: the chains are stitched after the first global placement, before the
+spares exist. The scan trace leaves out a flop named ``spare_*`` only while
+its clock pin is still on a low tie net. A spare flop taken into use by an
+ECO must join a chain by metal (its scan data from a chain's flop and its
+output to the next one's), take its clock from a leaf with a free fanout
+slot or through the cluster's buffer, and is then traced and shifted like
+any other flop.
+
+Spare outputs are left unconnected. LVS sees the tied inputs as ordinary
+connections, and the four-state simulation sees only constants. With no
+switching, the clusters cost leakage alone.
+
+9.2 Metal-only ECO
+------------------
+
+Production wafers carry the kit update, so a revision starts from the final
+database of the kit-update ECO (``stubcomp_eco``) of the release. A
+functional fix is applied in these steps.
+
+1. The fix is written as a patch of the RTL, the reference model and the
+   testbench, applied to copies of them. The copy of the RTL is synthesized
+   at the same settings as the base, and this netlist is the reference of
+   the equivalence check.
+2. A script maps the difference onto the database. It finds the changed
+   logic by the names of the registers it feeds, and reconnects existing
+   pins to spare gates or to a spare's constant output. An input pin that
+   loses its driver is tied to the constant that keeps the rest of its
+   function, never left open, and no tie cell drives more than eight pins.
+   No cell is added, removed, moved or resized.
+3. Only the nets whose pins changed are rerouted, on the lowest metal layers
+   that reach them. Filler cells stay where they are. Metal fill is written
+   again only on the layers whose wiring changed.
+4. The result is signed off at its own level with the same limits, the
+   power goal, and a frozen comparison with the kit-update ECO's final
+   layout of the same build, which keeps the ports, pins, pin order,
+   outline and base layers (the same cells in the same places, fillers
+   included). The netlist is proved equal to the patched RTL's synthesis
+   and to the patched RTL itself, with scan enable low.
+
+A pin tied to a constant opens no timing path. A spare gate placed in a
+data path adds its delay and two wires of up to 200 um each (section 9.1),
+counted against the setup margin of the kit-update ECO at the slow corner.
+Hold is not assured by the change: a driver that loses loads gets faster,
+and a new path through a spare gate has its own delay. Both are timed at
+the fast corner with the revision's own parasitics. A metal-only change has
+no delay cells to add, so a hold miss is repaired by a detour or through a
+spare buffer. A long new ECO wire on the lowest layers can break the
+antenna rule, and diodes cannot be added, so it is repaired by moving the
+wire up a layer near the gate.
+
+9.3 Revision B
+--------------
+
+Revision B changes two things, with the outcome listed in the interface
+description (section 4 there).
+
+==================  ==========================  ==============================
+Register            Release 1.2 base            Revision B
+==================  ==========================  ==============================
+ID                  0x5C21                      0x5C22
+five counters       saturate at 0xFFFF          wrap modulo 2^16
+==================  ==========================  ==============================
+
+At eight stubs per cycle a saturating STUB_COUNT stops after 8,192 cycles
+(68 us), so it cannot measure a rate. A wrapping counter can, from the
+difference of two reads taken less than one wrap apart. A counter adds its
+cycle's increment (0 to 8) modulo 2^16: an increment of 8 at 0xFFF9 gives
+0x0001. The collision rules stay. A clear loads the cycle's increment, so a
+clear in the cycle of a wrap gives that increment, and a read in that cycle
+returns the value before it.
+
+10 Design review
+================
 
 The review findings and the cases that changed this plan are kept in the
 design review record (``doc/design_review.rst``).
