@@ -46,6 +46,22 @@ hold_share_bad:
 	$(call EXPECT_FAILURE,tests/cases/hold_heavy.def,$(CHECK_BUILD)/hold_heavy.log)
 
 # ------------------------------------------------------------------------------
+# Spare flops in the scan trace
+# ------------------------------------------------------------------------------
+
+# An unused spare flop is left out of the trace only while its clock is tied,
+# so one whose tie cell has become a buffer must fail the trace
+.PHONY: scan_trace_spare_bad
+
+scan_trace_spare_bad: $(SCAN_NETLIST)
+	mkdir -p $(CHECK_BUILD)
+	sed -f tests/cases/clocked_spare.sed $< > $(CHECK_BUILD)/clocked_spare.v
+	! cmp -s $< $(CHECK_BUILD)/clocked_spare.v
+	! python3 scripts/scan_chains.py $(CHECK_BUILD)/clocked_spare.v > $(CHECK_BUILD)/clocked_spare.log 2>&1
+	grep -q '^FAIL 1 flops on no chain, such as spare_00_flop' $(CHECK_BUILD)/clocked_spare.log
+	@echo "scan_chains.py fails on a spare flop whose clock is no longer tied, as it must"
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -68,7 +84,7 @@ check_commands: check_tools
 
 ci-own: ci-flow
 	$(MAKE) --no-print-directory scan_sim scan_sim_bad xsim xsim_bad xsim_netlist gate_sim gate_sim_bad \
-	  hold_share hold_share_bad
+	  hold_share hold_share_bad scan_trace_spare_bad
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -69,6 +69,10 @@ export FEED_PITCH = 150
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+
+# Spare cell clusters join after global placement, after the chains, so they
+# are never scanned, and are legalized with the rest
+export POST_GLOBAL_PLACE_TCL         = flow/spare_cells.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1

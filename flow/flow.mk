@@ -164,6 +164,11 @@ check_floorplan_bad: $(FLOW_RESULTS)/3_place.odb
 	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/moved_pin.def flow/config.mk > $(FLOW_BUILD)/moved_pin.log 2>&1
 	grep -q 'FAIL pin side' $(FLOW_BUILD)/moved_pin.log
 	@echo "check_floorplan fails on a moved pin, as it must"
+	sed -f tests/cases/clocked_spare.sed $(FLOW_RESULTS)/3_place.def > $(FLOW_BUILD)/clocked_spare.def
+	! cmp -s $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/clocked_spare.def
+	! python3 scripts/check_floorplan.py $(FLOW_BUILD)/clocked_spare.def flow/config.mk > $(FLOW_BUILD)/clocked_spare.log 2>&1
+	grep -q 'FAIL chains: 1 scan flops on no chain' $(FLOW_BUILD)/clocked_spare.log
+	@echo "check_floorplan fails on a spare flop whose clock is no longer tied, as it must"
 
 # -----------------------------------------------------------------------------
 # Placed-design check

@@ -301,7 +301,15 @@ def check_chains(text, components, unstitched):
 
     if len(chains) != 9:
         problems.append("%d chains, not 9" % len(chains))
-    missing = scan_flops - seen
+    # Spare flops are created after stitching with every input tied low; one
+    # is left out only while its clock is still tied, so that a spare taken
+    # into use by an ECO counts like any other flop
+    def tied_low(net):
+        source = driver(net)
+        return source is not None and components[source][0] == "sg13g2_tielo"
+
+    spares = {f for f in scan_flops if f.startswith("spare_") and tied_low(pin_net.get((f, "CLK")))}
+    missing = scan_flops - seen - spares
     if missing:
         problems.append("%d scan flops on no chain" % len(missing))
     for number, chain in enumerate(chains):

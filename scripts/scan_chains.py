@@ -100,6 +100,14 @@ def main():
         return 1
     flops = {name for name, (master, _) in cells.items() if FLOP.match(master)}
 
+    # Spare flops are created after stitching with every input tied low. One
+    # is left out only while its clock is still tied, so that a spare taken
+    # into use by an ECO counts like any other flop.
+    tied = {pins.get("L_LO") for master, pins in cells.values() if master == "sg13g2_tielo"}
+    spares = {name for name in flops
+              if name.startswith("spare_") and cells[name][1].get("CLK") in tied}
+    flops -= spares
+
     failed = False
     chained = set()
     lengths = {}
@@ -126,8 +134,8 @@ def main():
                 out.write("+chain_length%d=%d\n" % (index, length))
 
     verdict = "FAIL" if failed else "PASS"
-    print("SCAN TRACE %s: %d chains, %d of %d flops chained in %s"
-          % (verdict, args.chains, len(chained), len(flops), args.netlist))
+    print("SCAN TRACE %s: %d chains, %d of %d flops chained (%d unused spares left out) in %s"
+          % (verdict, args.chains, len(chained), len(flops), len(spares), args.netlist))
     return 1 if failed else 0
 
 
