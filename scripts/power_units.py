@@ -15,6 +15,7 @@ UNITS = [
     ("encoders",           r"^gen_lane\[\d\]\.u_encoder\."),
     ("lanes",              r"^gen_lane\[\d\]\.u_lane\."),
     ("register file",      r"^u_reg_file\."),
+    ("spare cells",        r"^spare_\d+_"),
 ]
 
 

@@ -1,9 +1,7 @@
 # ------------------------------------------------------------------------------
 # stubcomp.common.toml
-# Sign-off settings shared by the block and its ECO
+# Sign-off settings shared by the block, its ECO and revision B
 # ------------------------------------------------------------------------------
-
-design = "design.json"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"

@@ -9,6 +9,8 @@ include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signo
 # die, the command's time-out, so every time-out is doubled
 patience = 2
 
+design = "design.json"
+
 [files]
 synth = "build/flow/synth/stubcomp.v"
 def   = "build/flow/results/ihp-sg13g2/stubcomp/base/6_final.def"

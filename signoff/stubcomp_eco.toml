@@ -10,6 +10,8 @@ name    = "stubcomp_eco"
 # die, the command's time-out, so every time-out is doubled
 patience = 2
 
+design = "design.json"
+
 [files]
 synth = "build/flow/synth/stubcomp.v"
 def   = "build/flow/results/ihp-sg13g2/stubcomp/eco/6_final.def"
