@@ -15,6 +15,7 @@ all: place
 -include flow/flow.mk
 -include eco/kit.mk
 -include eco/eco.mk
+-include eco/metal.mk
 -include tools/sim.mk
 
 # ------------------------------------------------------------------------------
@@ -69,7 +70,7 @@ scan_trace_spare_bad: $(SCAN_NETLIST)
 # placement with its checks, equivalence and early sign-off, then the own
 # simulations and the hold share on the placed design, each with its bad case
 ci: check_commands
-	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco
+	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal
 
 # The open tools, the kit and the flow that the targets call; the tools
 # layer checks its own commands (check_tools)
@@ -106,28 +107,47 @@ feeds: $(FINAL_DEF)
 	git diff --quiet -- signoff/stubcomp.feeds.toml || \
 	  { echo "signoff/stubcomp.feeds.toml differs from the final layout's: commit it"; exit 1; }
 
-# Rebuilds the block and its ECO to GDS, runs the whole sign-off of both
-# levels side by side, then the own checks on each final layout, writes the
-# integration views of both, and prints each verdict. Every check runs, and
-# the target fails at the end if any of them failed. SIGNOFF_ARGS goes to
-# both runs, so give each half the threads (-j 6 of 15 cores, say).
+# Rebuilds the block, its kit-update ECO and revision B to GDS, runs the
+# whole sign-off of the three levels side by side, then the own checks on
+# each final layout, writes the integration views, and prints each verdict.
+# Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS goes to every run, so give each a third of the threads (-j 4
+# of 15 cores, say). Runs with --record each rewrite runs/signoff.csv at
+# their ends, so the file is compared with every level's report afterwards,
+# and a level whose rows another run overwrote records its figures again,
+# one level at a time.
 ECO_CONFIG        = signoff/stubcomp_eco.toml
 ECO_SIGNOFF_LOG   = $(BUILD)/signoff_eco.log
 ECO_FINAL_DEF     = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+METAL_SIGNOFF_LOG = $(BUILD)/signoff_metal.log
+LEVEL_REPORTS     = $(foreach level,stubcomp stubcomp_eco stubcomp_metal,$(BUILD)/signoff/$(level)/report.json)
+RECORD_RERUN      = $(BUILD)/record_rerun.txt
 
-signoff: gds feeds eco_kit eco_gds
+signoff: gds feeds eco_kit eco_gds metal_sources metal_gds
 	set -o pipefail; status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) > $(METAL_SIGNOFF_LOG) 2>&1 & metal=$$!; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
+	wait $$metal || status=1; \
+	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG); \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+	  echo "record of the three levels"; \
+	  if ! python3 scripts/record_check.py runs/signoff.csv $(LEVEL_REPORTS) --rerun $(RECORD_RERUN); then \
+	    while read -r level checks; do \
+	      signoff run signoff/$$level.toml --record --only $$checks --out $(BUILD)/signoff_record/$$level || status=1; \
+	    done < $(RECORD_RERUN); \
+	    python3 scripts/record_check.py runs/signoff.csv $(LEVEL_REPORTS) || status=1; \
+	  fi; \
+	fi; \
 	echo "own checks of stubcomp"; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan_trace_spare_bad SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xsim xsim_netlist RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory gate_sim gate_sim_bad || status=1; \
 	$(MAKE) --no-print-directory banned_cells_bad || status=1; \
@@ -143,7 +163,18 @@ signoff: gds feeds eco_kit eco_gds
 	$(MAKE) --no-print-directory handoff_eco || status=1; \
 	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_ECO)/stubcomp.lef \
 	  ABSTRACT_DEF=$(ECO_FINAL_DEF) || status=1; \
-	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
+	echo "own checks of stubcomp_metal"; \
+	python3 scripts/check_floorplan.py $(METAL_FINAL_DEF) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(METAL_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock_report_metal || status=1; \
+	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xsim_netlist RESET_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory banned_cells ECO_NETLIST=$(METAL_FINAL_NETLIST) ECO_DEF=$(METAL_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory mask_diff || status=1; \
+	$(MAKE) --no-print-directory handoff_metal || status=1; \
+	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_METAL)/stubcomp.lef \
+	  ABSTRACT_DEF=$(METAL_FINAL_DEF) || status=1; \
+	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG); \
 	exit $$status
 
 # ------------------------------------------------------------------------------
