@@ -168,3 +168,25 @@ early_metal: $(METAL_SYNTH) $(ECO_KIT_FILES)
 
 ci-metal: eco_kit early_metal
 	signoff run $(METAL_CONFIG) --only design,bench --out $(BUILD)/signoff_metal_bench
+
+# Worst setup and hold paths through the spare gates that revision B uses,
+# with the sign-off run's own parasitics
+METAL_WORST_RUN ?= $(BUILD)/signoff/stubcomp_metal
+METAL_WORST_OUT ?= $(BUILD)/worst_paths_metal
+
+.PHONY: worst_paths_metal
+
+worst_paths_metal: $(METAL_RESULTS)/6_final.odb
+	mkdir -p $(METAL_WORST_OUT)
+	slow=$$(ls $(METAL_WORST_RUN)/parasitics/slow_*.spef) && fast=$$(ls $(METAL_WORST_RUN)/parasitics/fast_*.spef) && \
+	for job in "slow max $$slow setup_spares" "fast min $$fast hold_spares"; do \
+	  set -- $$job; \
+	  $(TIMING_ENV) ODB_FILE=$(METAL_RESULTS)/6_final.odb MODE=func CORNER=$$1 DELAY=$$2 COUNT=5 SPEF_FILE=$$3 \
+	    JSON_FILE=$(METAL_WORST_OUT)/$$4.json THROUGH_CELLS="spare_*" \
+	    $(PNR_CMD) scripts/worst_paths.tcl > $(METAL_WORST_OUT)/$$4.log 2>&1 || { tail -20 $(METAL_WORST_OUT)/$$4.log; exit 1; }; \
+	done
+	{ python3 scripts/worst_paths.py $(METAL_WORST_OUT)/setup_spares.json --count 5 \
+	    --title "Setup through spare gates, func, slow corner" && echo && \
+	  python3 scripts/worst_paths.py $(METAL_WORST_OUT)/hold_spares.json --count 5 \
+	    --title "Hold through spare gates, func, fast corner"; } > $(METAL_WORST_OUT)/worst_paths.rst
+	cat $(METAL_WORST_OUT)/worst_paths.rst

@@ -93,6 +93,16 @@ $(FLOW_REPORTS)/stubcomp_route.png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) openroad -no_splash -exit flow/picture.tcl > $@.log 2>&1
 
+# The spare cells alone, with the SRAMs, in the final layout
+.PHONY: picture_spares
+
+picture_spares: $(FLOW_REPORTS)/stubcomp_spares.png
+
+$(FLOW_REPORTS)/stubcomp_spares.png: $(FLOW_RESULTS)/6_final.def flow/picture_spares.tcl
+	mkdir -p $(FLOW_REPORTS)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) openroad -no_splash -exit flow/picture_spares.tcl > $@.log 2>&1
+
 # -----------------------------------------------------------------------------
 # Routed slack
 # -----------------------------------------------------------------------------

@@ -10,7 +10,8 @@
 # Environment: ODB_FILE, SPEF_FILE, MODE (func or shift), CORNER (slow, typ or
 # fast), DELAY (max or min), COUNT (paths per group), JSON_FILE, PLATFORM_DIR,
 # SRAM, SRAM_DIR; FROM_CELLS, a pattern of instances that the paths must
-# start from, is optional.
+# start from, and THROUGH_CELLS, a pattern of instances whose outputs the
+# paths must pass, are optional.
 
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
@@ -30,6 +31,9 @@ set_propagated_clock [all_clocks]
 set from {}
 if {[info exists ::env(FROM_CELLS)] && $::env(FROM_CELLS) ne ""} {
   set from [list -from [get_cells $::env(FROM_CELLS)]]
+}
+if {[info exists ::env(THROUGH_CELLS)] && $::env(THROUGH_CELLS) ne ""} {
+  lappend from -through [get_pins -of_objects [get_cells $::env(THROUGH_CELLS)] -filter "direction == output"]
 }
 report_checks -path_delay $::env(DELAY) -group_path_count $::env(COUNT) -endpoint_path_count 1 \
   {*}$from -format json > $::env(JSON_FILE)
