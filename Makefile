@@ -170,7 +170,7 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds
 	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xsim_netlist RESET_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory banned_cells ECO_NETLIST=$(METAL_FINAL_NETLIST) ECO_DEF=$(METAL_FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory mask_diff || status=1; \
+	$(MAKE) --no-print-directory mask_diff metal_map_bad || status=1; \
 	$(MAKE) --no-print-directory handoff_metal || status=1; \
 	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_METAL)/stubcomp.lef \
 	  ABSTRACT_DEF=$(METAL_FINAL_DEF) || status=1; \

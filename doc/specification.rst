@@ -859,10 +859,19 @@ functional fix is applied in these steps.
    pins to spare gates or to a spare's constant output. An input pin that
    loses its driver is tied to the constant that keeps the rest of its
    function, never left open, and no tie cell drives more than eight pins.
-   No cell is added, removed, moved or resized.
-3. Only the nets whose pins changed are rerouted, on the lowest metal layers
-   that reach them. Filler cells stay where they are. Metal fill is written
-   again only on the layers whose wiring changed.
+   No cell is added, removed, moved or resized. The script
+   (``eco/metal_map.py``) simulates each register's next state in both
+   netlists from the same register values. It first ties input pins where
+   that alone gives the new function and moves no other register away
+   from its own, and otherwise feeds the register from a spare gate (NAND2,
+   NOR2, AOI21, OAI21 or multiplexer, with inverters) whose inputs are nets
+   of the register's own cone. The equivalence check then proves the
+   result.
+3. Only the nets whose pins changed lose their wires and are routed again,
+   and the router may move a few neighbours. Filler cells stay where they
+   are. Metal fill shapes within 1 um of a changed wire are removed, and no
+   other fill changes, so the masks that change are those of the new
+   wiring.
 4. The result is signed off at its own level with the same limits, the
    power goal, and a frozen comparison with the kit-update ECO's final
    layout of the same build, which keeps the ports, pins, pin order,
