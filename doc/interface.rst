@@ -79,7 +79,7 @@ on the core reset except ``ID``.
 =======  ==============  ======  ==================================================
 Address  Name            Access  Content
 =======  ==============  ======  ==================================================
-0x00     ID              R       0x5C00 + NUM_TABLES x 16 + 1
+0x00     ID              R       0x5C00 + NUM_TABLES x 16 + 1 (revision B: + 2)
 0x01     CONTROL         RW      bit 0 enable, bit 1 override, bits 4:2 table,
                                  bits 15:8 lane enable (bit 8 + lane)
 0x02     STATUS          R/W1C   bit 0 strobe_error, bit 1 parity_error,
@@ -95,11 +95,13 @@ Address  Name            Access  Content
                                  then increments by 1 (bits 8:0, wrapping)
 0x08+i   THRESHOLDi      RW      table threshold i, for i = 1 to NUM_TABLES - 1
                                  (0x09 to 0x0F); others unmapped
-0x10     STUB_COUNT      R/WC    stubs taken
-0x11     DROP_COUNT      R/WC    stubs dropped (overflow and parity)
+0x10     STUB_COUNT      R/WC    stubs taken (revision B: wraps)
+0x11     DROP_COUNT      R/WC    stubs dropped, overflow and parity
+                                 (revision B: wraps)
 0x12     PARITY_COUNT    R/WC    stubs with a window entry parity error
-0x13     STROBE_COUNT    R/WC    strobe mismatches
-0x14     FRAME_COUNT     R/WC    frames sent (counted at word 0)
+                                 (revision B: wraps)
+0x13     STROBE_COUNT    R/WC    strobe mismatches (revision B: wraps)
+0x14     FRAME_COUNT     R/WC    frames sent (counted at word 0; revision B: wraps)
 =======  ==============  ======  ==================================================
 
 THRESHOLDi has address 0x08 + i, so THRESHOLD1 is at 0x09. The counters

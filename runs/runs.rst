@@ -37,6 +37,15 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 18   8122726     ECO, whole sign-off        +0.632    0.00      +0.050     n/a       0 (d)     49.1% of the L core
 19   8122726     release, frozen block      +0.943    0.00      +0.047     n/a       0 (h)     49.0% of the L core
 19   8122726     release, ECO level         +0.632    0.00      +0.050     n/a       0 (h)     49.1% of the L core
+20   dbaa890     GDS, block with spares     +1.170    0.00      +0.062     n/a       not run   49.3% of the L core
+20   dbaa890     ECO, sign-off but DRC      +0.817    0.00      +0.072     n/a       not run   49.4% of the L core
+20   dbaa890     revision B, but DRC        +0.618    0.00      +0.072     n/a       not run   49.4% of the L core
+21   dbaa890     GDS, whole sign-off        +1.170    0.00      +0.062     n/a       0 (d)     49.3% of the L core
+21   dbaa890     ECO, whole sign-off        +0.817    0.00      +0.072     n/a       0 (d)     49.4% of the L core
+21   dbaa890     revision B, sign-off       +0.618    0.00      +0.072     n/a       0 (d)     49.4% of the L core
+22   dbaa890     release, block             +1.170    0.00      +0.062     n/a       0 (h)     49.3% of the L core
+22   dbaa890     release, ECO level         +0.817    0.00      +0.072     n/a       0 (h)     49.4% of the L core
+22   dbaa890     release, revision B        +0.618    0.00      +0.072     n/a       0 (h)     49.4% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -44,14 +53,14 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
 (d) The kit deck with the extra rules, run to the end (run records 08, 14,
-    17 and 18).
+    17, 18 and 21).
 (e) Density rules only, on the layout of run 08 (run record 09).
 (f) Density rules only, with the denser fill; each failing window reaches
     into the notch (run record 10).
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
 (h) The kit deck without its extra rules, as a release run of over 10,000
-    cells runs it (run records 15 and 19).
+    cells runs it (run records 15, 19 and 22).
 
 Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
@@ -68,3 +77,11 @@ figures, and run 19 passed the release runs of both levels on run 18's
 build.
 
 The RTL freeze and the outline at freeze are recorded in ``rtl_freeze.rst``.
+
+Run 20 is the working build of release 1.2 and revision B, whose rows name
+the commit of the layout that run 21 rebuilt; its first layouts of
+revision B are in its record. The third rows of runs 20 to 22 are of
+revision B, ``stubcomp_metal``, a metal-only ECO on the kit-update ECO's
+layout, timed with the kit update's extraction rules. Run 21 signed off the
+three levels from one clean checkout, and run 22 passed their release runs;
+commit dbaa890 is release 1.2.
