@@ -424,6 +424,91 @@ listed. The findings are in the table below.
        enable low.
      - sign-off ``equiv`` and ``rtl`` of ``stubcomp_metal``
 
+1.3 Compact derivative
+----------------------
+
+Specification section 10 (the compact derivative) was reviewed from that
+section and the requirements alone, before the floorplan script, by working
+these cases through it: the longest stub pin to SRAM to compaction network
+path at the chosen aspect with the raised capacitance at the slow corner,
+the routing demand at the notch's inner corner at 65%, the port registers'
+clock arrival from the new pin positions, hold at the fast corner on shorter
+wires, static IR drop with the new strap lengths, and the spare-cell pitch
+with a cluster at an SRAM channel. The outline arithmetic, the stub pin
+span, hold buffer area (1.6% estimated), IR drop (0.05% estimated), the
+strap offsets and the spare area held and are not listed.
+
+.. list-table:: Review findings on the compact derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A third layout at 1.92:1 and about 65% adds an outline, a
+       utilization and two targets that the block's requirements do not
+       state.
+     - high
+     - Not accepted: the derivative is a level of its own
+       (``stubcomp_compact``) that includes the locked limits unchanged and
+       adds its own two goals (specification 10.1). The block, its ECO and
+       revision B keep their outline, utilization and configurations.
+     - sign-off of all four levels; floorplan check of each level with its
+       own bounds
+   * - D2
+     - The longest path is about 1,520 um of wire, not 1,100 um. Behind the
+       SRAM's 6.65 ns clock to output (derated) only 1.33 ns remain, so
+       re-quantization logic between DOUT and the run east fails.
+     - medium
+     - Figure corrected (specification 10.3). The pipeline already registers
+       DOUT at the pin edge (SO) and the lane's result (RQ) before the
+       encoders (section 4.1); each stage's length is given.
+     - ``make worst_paths`` on the derivative: worst path from an SRAM and
+       the five worst setup paths
+   * - D3
+     - With the clock pin far from the stub registers, an unbalanced tree
+       puts the frame registers 0.55 to 0.62 ns from the mean arrival.
+     - medium
+     - The clock pin stays first on the south edge, east of the south SRAM
+       row (1,164 um), as the pin order requires. The tree builder balances
+       every sink of ``clk``, and the gates are placed at their registers
+       (specification 10.6).
+     - ``make compact_clock_report`` after the tree and routing; sign-off
+       port skew
+   * - D4
+     - If the compaction network sits west of the inner corner, the frame
+       store's write bus (up to 816 nets) must cross the 308 um cut at
+       x = 1,122.72 um, 89% of its Metal3 and Metal5 tracks at 65%.
+     - medium
+     - The placer puts the network below the notch, where the frame store
+       is, so only the encoders' words cross (specification 10.3).
+     - global route overflow and the congestion around the corner in the
+       run record
+   * - D5
+     - With 39 clusters, a cell at the southwest corner of the part below
+       the notch (1,124, 11) is 205 um from a cluster, beyond the 200 um of
+       the ECO wire bound.
+     - low
+     - Not changed: the cluster script is shared with release 1.2, whose
+       layouts must stay. The largest distance from a cell to a cluster is
+       given in the run record and the bound applies to the path through it.
+     - run record of the derivative
+   * - D6
+     - The 3% IR limit is not shared with the chip.
+     - low
+     - Not accepted, as R11: the block is flat and the 3% is its own,
+       measured from assumed feed points that the integration notes give.
+     - sign-off static IR check
+   * - D7
+     - Section 10.3 gives the block's SRAM pitch as 151.2 um, less than the
+       SRAM's 236.8 um width.
+     - low
+     - Corrected: the block's pitch is 302.4 um, two steps of 151.2 um.
+     - floorplan check of the block (macros)
+
 2 Verification plan
 ===================
 

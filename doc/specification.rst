@@ -608,6 +608,10 @@ The clock root is the ``clk`` pin on the south edge. Port registers are
 balanced to within 300 ps of the mean arrival, since the port budgets count
 from it.
 
+The compact derivative keeps this arrangement on a smaller outline, with
+its own SRAM pitch, pin places, grid offsets and clock tree settings
+(section 10).
+
 7 Test
 ======
 
@@ -911,7 +915,155 @@ cycle's increment (0 to 8) modulo 2^16: an increment of 8 at 0xFFF9 gives
 clear in the cycle of a wrap gives that increment, and a read in that cycle
 returns the value before it.
 
-10 Design review
+10 Compact derivative
+=====================
+
+10.1 Targets
+------------
+
+``stubcomp_compact`` is a layout of revision B (section 9.3) for a chip that
+gives the compressor a smaller slot. Production wafers carry the kit update,
+so it is built with the update from synthesis on, and every mission limit
+of the block holds. It adds two targets of its own, from the slot and the
+chip's supply budget:
+
+=====================  ===============  ===============================================
+Target                 Value            Origin
+=====================  ===============  ===============================================
+die_area_um2           <= 2,300,000     bounding box of the slot, 19% below the
+                                        block's 2,834,133 um2
+power_mw               <= 25.5          the power target of release 1.1 (section 8.2)
+utilization            about 65%        a production block of this size, measured
+                                        like the block's 49.3% (L-shaped core)
+aspect                 1.5:1 to 2.0:1   the slot
+notch                  968.64 x 570.78  the same link serializer and clock multiplier
+=====================  ===============  ===============================================
+
+Function, registers and ports are those of revision B. The ID stays 0x5C22:
+it identifies the register map and the behaviour at the ports, which are
+those of revision B, and software that reads it needs nothing else. The
+layout is told apart by the chip that carries it.
+
+The derivative is built from the patched copies of the RTL, model and
+benches (``eco/revision_b.patch``). Synthesis, repair, the clock tree, fill
+and the spare clusters never use the three banned cells, and routing,
+extraction and sign-off use the updated capacitance of Metal2 to Metal5, all
+from the same files that the kit-update ECO uses.
+
+10.2 Outline and aspect
+-----------------------
+
+The notch keeps its size, so the L-shaped core loses the whole reduction in
+area. The die is 2,101.44 x 1,092.42 um (2,295,655 um2, aspect 1.92:1) with
+the core 10.08 um and 11.34 um inside it, as in the block. The core is then
+an L of 1,673,548 um2. The synthesized cells of the derivative take
+549,124 um2 (36,959 cells), 0.6% less than revision B's at the block's
+settings. With the growth that the block saw from synthesis to its final
+layout (scan, tree, repair, spares and diodes, 31%) and the SRAMs, about
+1,085,000 um2 are used, 65% of the L.
+
+The aspect is set by the SRAMs. The west part, between the core's west edge
+and the notch, must hold four SRAMs of 236.8 um side by side, three channels
+of at least 40 um and 20 um before the east part: 1,087 um. The die is then
+at least 2,076 um wide, which at 2,300,000 um2 leaves at most 1,108 um of
+height, an aspect of at least 1.87:1. At 1.7:1 the west part is only 988 um
+wide. The chosen width leaves channels of 48.32 um and 20.48 um before the
+east part, and the height 1,069.74 um of core. The two SRAM rows take
+382.68 um of it, which leaves a band of 687.06 um between them for the
+lanes, and the south part below the notch is 498.96 um tall for the
+encoders, the compaction network and the frame store.
+
+10.3 SRAMs and data flow
+------------------------
+
+The arrangement is that of the block (section 6): two rows of four across
+the west part, flush with the core edge, the north row in R0 with its pins
+facing south and the south row mirrored with its pins facing north, lanes
+2k and 2k+1 sharing column k from the west. The column pitch is the widest
+whole number of sites that fits, 285.12 um (594 sites). The block's pitch
+of 302.4 um, two steps of 151.2 um, placed every SRAM edge at one of two
+places in the strap period. At 285.12 um the edges fall at eight places, and
+the power grid's strap offset is chosen clear of them (section 10.5).
+
+A stub enters on the west edge of the band, goes to its lane's input
+register and SRAM interface in front of its SRAM's pin edge, and the lanes'
+results flow east along the band to the encoders, which lie west of the
+notch's inner corner (1,132.80, 521.64). The compaction network lies at the
+inner corner, the frame store in the south part below the notch, and the
+output registers at the frame pins on the notch's inner edges, so only the
+encoders' words cross the 308 um cut between the band and the south part.
+The longest of these paths, from the northmost stub pin through a lane in
+front of the north row to the inner corner, is about 1,520 um of wire over
+the pipeline of section 4.1. Its stages each carry a part: the pin to the
+input register and on to the SRAM address (up to about 1,000 um for
+column 3), the SRAM output into the register at its pin edge (SO), and the
+re-quantized result to the encoders (up to about 1,370 um for column 0).
+
+10.4 Pins
+---------
+
+Every pin keeps its edge and its order along the edge (``doc/pin_order.rst``),
+placed by the same rules as in the block: the 129 stub and strobe pins
+centred on the band between the SRAM rows at 5.04 um, the 18 frame pins on
+the notch's two inner edges from 5 um of the inner corner, and the 67 pins
+of the south edge spread east of the south SRAM row. The positions are
+listed in ``doc/pin_order_compact.rst``, and the layout is compared with
+both tables.
+
+10.5 Power grid
+---------------
+
+The grid is that of section 6, on the new outline: Metal1 rails, Metal5
+horizontal and TopMetal1 vertical straps at 75.6 um, with the SRAM grids.
+The strap offsets are found again, the TopMetal1 offset keeping at least
+2.1 um from every rail end, SRAM edge and notch edge. The straps are shorter
+and the block's power is about the same in a smaller area, so the drop per
+strap falls and the current per feed point rises. The static IR drop is
+expected near the block's 0.06% and is measured at sign-off, against 3% per
+rail.
+
+10.6 Clock tree
+---------------
+
+The tree is planned for this placement. Each of the 138 clock gates is
+placed at the median of its registers' places after global placement, just
+before the tree is built (``flow/clock_gates.tcl``), so that its gated
+branch starts where its registers are and not where its enable logic pulls
+it. A lane's registers stand in two groups, at the west edge and at the
+SRAM, and its gate goes to the larger.
+
+The gated groups below decide the tree builder's sink clusters. Their
+spread is the larger side of the box around a group's registers after
+global placement (run record 23).
+
+=============================  ======  ========  ===============  ============
+Group                          Gates   Flops     Median spread    Largest
+=============================  ======  ========  ===============  ============
+16-bit word or register        113     16        106 um           238 um
+frame header field             16      8         70 um            135 um
+register file control          1       13        84 um            84 um
+lane                           8       91 or 92  659 um           1,039 um
+=============================  ======  ========  ===============  ============
+
+A cluster holds at most 8 sinks, the cells' fanout limit, and is at most
+100 um across (``CTS_CLUSTER_DIAMETER``). A group of 8 is then one cluster
+with one leaf buffer, and a group of 16 two, where the tree builder's
+default of 50 um split them into clusters of four or five. The lanes and
+the ungated registers form clusters of 8 among themselves. The run record
+gives the buffers, the clock power and the port registers' arrival against
+the mean, which must stay within 300 ps.
+
+10.7 Spare cells
+----------------
+
+The clusters are those of section 9.1 on a grid of the same pitch, 200 um,
+so that no point of the logic is farther from a cluster than in the block
+and the ECO wire bound of section 9.1 stands. On the derivative's core that
+is 11 columns of 189.2 um and 6 rows of 178.3 um. Points in an SRAM, a
+channel or the notch are left out, which leaves 39 clusters (6,510 um2,
+1.2% of the synthesized cell area).
+
+11 Design review
 ================
 
 The review findings and the cases that changed this plan are kept in the
