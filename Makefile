@@ -16,6 +16,7 @@ all: place
 -include eco/kit.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include flow/compact.mk
 -include tools/sim.mk
 
 # ------------------------------------------------------------------------------
@@ -70,7 +71,7 @@ scan_trace_spare_bad: $(SCAN_NETLIST)
 # placement with its checks, equivalence and early sign-off, then the own
 # simulations and the hold share on the placed design, each with its bad case
 ci: check_commands
-	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal
+	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal ci-compact
 
 # The open tools, the kit and the flow that the targets call; the tools
 # layer checks its own commands (check_tools)
@@ -107,11 +108,11 @@ feeds: $(FINAL_DEF)
 	git diff --quiet -- signoff/stubcomp.feeds.toml || \
 	  { echo "signoff/stubcomp.feeds.toml differs from the final layout's: commit it"; exit 1; }
 
-# Rebuilds the block, its kit-update ECO and revision B to GDS, runs the
-# whole sign-off of the three levels side by side, then the own checks on
+# Rebuilds the block, its kit-update ECO, revision B and the compact
+# derivative to GDS, runs the whole sign-off of the four levels side by side, then the own checks on
 # each final layout, writes the integration views, and prints each verdict.
 # Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS goes to every run, so give each a third of the threads (-j 4
+# SIGNOFF_ARGS goes to every run, so give each a quarter of the threads (-j 3
 # of 15 cores, say). Runs with --record each rewrite runs/signoff.csv at
 # their ends, so the file is compared with every level's report afterwards,
 # and a level whose rows another run overwrote records its figures again,
@@ -121,20 +122,23 @@ ECO_SIGNOFF_LOG   = $(BUILD)/signoff_eco.log
 ECO_FINAL_DEF     = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 METAL_SIGNOFF_LOG = $(BUILD)/signoff_metal.log
-LEVEL_REPORTS     = $(foreach level,stubcomp stubcomp_eco stubcomp_metal,$(BUILD)/signoff/$(level)/report.json)
+COMPACT_SIGNOFF_LOG = $(BUILD)/signoff_compact.log
+LEVEL_REPORTS     = $(foreach level,stubcomp stubcomp_eco stubcomp_metal stubcomp_compact,$(BUILD)/signoff/$(level)/report.json)
 RECORD_RERUN      = $(BUILD)/record_rerun.txt
 
-signoff: gds feeds eco_kit eco_gds metal_sources metal_gds
+signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_feeds
 	set -o pipefail; status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
 	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) > $(METAL_SIGNOFF_LOG) 2>&1 & metal=$$!; \
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
 	wait $$metal || status=1; \
-	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG); \
+	wait $$compact || status=1; \
+	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-	  echo "record of the three levels"; \
+	  echo "record of the four levels"; \
 	  if ! python3 scripts/record_check.py runs/signoff.csv $(LEVEL_REPORTS) --rerun $(RECORD_RERUN); then \
 	    while read -r level checks; do \
 	      signoff run signoff/$$level.toml --record --only $$checks --out $(BUILD)/signoff_record/$$level || status=1; \
@@ -174,7 +178,16 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds
 	$(MAKE) --no-print-directory handoff_metal || status=1; \
 	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_METAL)/stubcomp.lef \
 	  ABSTRACT_DEF=$(METAL_FINAL_DEF) || status=1; \
-	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG); \
+	echo "own checks of stubcomp_compact"; \
+	$(MAKE) --no-print-directory compact_check_floorplan COMPACT_DEF=$(COMPACT_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory compact_pin_order COMPACT_DEF=$(COMPACT_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory compact_hold_share || status=1; \
+	$(MAKE) --no-print-directory compact_clock_report || status=1; \
+	$(MAKE) --no-print-directory compact_scan_sim SCAN_NETLIST=$(COMPACT_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory compact_xsim_netlist RESET_NETLIST=$(COMPACT_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory compact_banned_cells || status=1; \
+	$(MAKE) --no-print-directory compact_handoff || status=1; \
+	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -6,6 +6,8 @@
 include tools/tools.mk
 
 FLOW_BUILD         ?= build/flow
+FLOW_VARIANT       ?= base
+FLOW_CONFIG        ?= flow/config.mk
 DESIGN_JSON        ?= design.json
 NUM_TABLES         ?=
 NUM_CORES          ?= 4
@@ -15,22 +17,24 @@ SRAM_DIR           =  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SLOW_LIB      =  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 SYNTH_DIR          =  $(FLOW_BUILD)/synth
-FLOW_OUTLINE       =  flow/outline.mk
-FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/base
+FLOW_OUTLINE       ?= flow/outline.mk
+FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/$(FLOW_VARIANT)
 FLOW_REPORTS       =  $(FLOW_BUILD)/reports
 FLOW_DESIGN_FILES  =  $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
 FLOW_CONSTRAINTS   =  $(wildcard constraints/*.sdc)
 FLOW_READERS       =  flow/check_constraints.tcl flow/check_placed.tcl flow/report_timing.tcl flow/picture.tcl flow/picture_spares.tcl flow/pdn_ir.tcl
-FLOW_SCRIPTS       =  flow/config.mk $(filter-out $(FLOW_READERS),$(wildcard flow/*.tcl))
+FLOW_SCRIPTS       =  $(sort flow/config.mk $(FLOW_CONFIG)) $(filter-out $(FLOW_READERS),$(wildcard flow/*.tcl))
 
 # Synthesis bars the cells that the platform bars, less the instantiated clock
-# gate, and the scan flops, which come in by the swap after the floorplan.
-SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+# gate, and the scan flops, which come in by the swap after the floorplan. A
+# variant can bar more (SYNTH_BANNED).
+SYNTH_BANNED   ?=
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*$(if $(SYNTH_BANNED), $(SYNTH_BANNED))
 
 # The stock flow, given the netlist and constraints as its synthesis results
 # and told by -o not to make them again.
 STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(abspath $(FLOW_BUILD)) \
   FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 

@@ -33,10 +33,15 @@ proc floorplan_geometry {} {
   # the last column and the east part. The column pitch is a whole number of
   # 151.2 um, twice the strap pitch and a whole number of sites, so that every
   # SRAM edge lies at one of two places in the strap period and the grid can
-  # keep its straps clear of them all.
+  # keep its straps clear of them all. A narrower west part takes the widest
+  # pitch in whole sites (SRAM_COLUMN_STEP 0.48), and the grid then finds a
+  # strap offset clear of the eight edge places.
   set west_width  [expr {[dict get $geometry core_notch_x] - [dict get $geometry core_x0]}]
   set sram_width  [dict get $geometry sram_width]
   set column_step 151.2
+  if {[info exists ::env(SRAM_COLUMN_STEP)]} {
+    set column_step $::env(SRAM_COLUMN_STEP)
+  }
   set pitch [expr {floor(($west_width - $sram_width - 20.0) / 3.0 / $column_step) * $column_step}]
   set gap   [expr {$pitch - $sram_width}]
   if {$gap < 40.0} {

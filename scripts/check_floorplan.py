@@ -37,6 +37,10 @@ def plain(name):
 def config_values(path):
     values = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if included:
+            values.update(config_values(included.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
@@ -74,6 +78,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--unstitched", action="store_true", help="a floorplan, before the chains exist")
+    parser.add_argument("--utilization", type=float, nargs=2, default=[UTILIZATION_FLOOR, UTILIZATION_TARGET],
+                        metavar=("FLOOR", "TARGET"), help="bounds of the L-shaped core's utilization")
+    parser.add_argument("--die-area", type=float, help="largest bounding box in um2")
+    parser.add_argument("--aspect", type=float, nargs=2, metavar=("LOW", "HIGH"), help="bounds of width over height")
+    parser.add_argument("--notch", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="size of the notch")
     args = parser.parse_args()
 
     config = config_values(args.config)
@@ -86,6 +95,15 @@ def main():
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = tuple(float(v) / units for v in re.search(
         r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups())
+
+    # Outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    if args.die_area is not None:
+        report(width * height <= args.die_area, "outline", "bounding box %.2f x %.2f um, %.0f um2 (at most %.0f)"
+               % (width, height, width * height, args.die_area))
+    if args.aspect is not None:
+        report(args.aspect[0] <= width / height <= args.aspect[1], "outline", "aspect %.3f:1 (%.1f to %.1f)"
+               % (width / height, args.aspect[0], args.aspect[1]))
 
     # Core from the rows, keep-out from the placement blockage in the northeast corner
     rows = []
@@ -119,14 +137,28 @@ def main():
             width, height = height, width
         components[plain(name)] = (master, (x, y, x + width, y + height), orientation)
 
+    # The SRAMs lie in the core, which has no rows beside them where the gaps
+    # are narrower than the macro halo
+    for master, box, _ in components.values():
+        if master == sram:
+            core = (min(core[0], box[0]), min(core[1], box[1]), max(core[2], box[2]), max(core[3], box[3]))
+
     # Utilization of the L-shaped core
     l_core = (core[2] - core[0]) * (core[3] - core[1]) - overlap(core, keep_out)
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for master, box, _ in components.values()
                if not master.startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = used / l_core
-    report(UTILIZATION_FLOOR <= utilization <= UTILIZATION_TARGET, "utilization",
+    floor, target = args.utilization
+    report(floor <= utilization <= target, "utilization",
            "%.1f%% of the L-shaped core of %.0f um2 (target %.0f%%, floor %.0f%%)"
-           % (100 * utilization, l_core, 100 * UTILIZATION_TARGET, 100 * UTILIZATION_FLOOR))
+           % (100 * utilization, l_core, 100 * target, 100 * floor))
+
+    # Notch
+    if args.notch is not None:
+        # The blockage stands one core margin back from the notch's edges
+        notch_size = (die[2] - keep_out[0] - (core[0] - die[0]), die[3] - keep_out[1] - (core[1] - die[1]))
+        report(all(abs(a - b) < EDGE for a, b in zip(notch_size, args.notch)), "outline",
+               "notch %.2f x %.2f um (%.2f x %.2f)" % (notch_size + tuple(args.notch)))
 
     # Keep-out
     inside = [name for name, (_, box, _) in components.items() if overlap(box, keep_out) > EDGE * EDGE]
