@@ -48,3 +48,8 @@ export PRE_CTS_TCL = flow/clock_gates.tcl
 # and one of 16 two, where the tree builder's 50 um split them into clusters
 # of four or five with a leaf buffer each
 export CTS_CLUSTER_DIAMETER = 100
+
+# Sign-off times the slow corner with 5% derate and 1.12 times the
+# capacitance, which takes about 0.9 ns from the flow's own view of the
+# load-bound register-file read path, so repair aims at 1.2 ns
+export SETUP_SLACK_MARGIN = 1.2
