@@ -999,6 +999,13 @@ input register and on to the SRAM address (up to about 1,000 um for
 column 3), the SRAM output into the register at its pin edge (SO), and the
 re-quantized result to the encoders (up to about 1,370 um for column 0).
 
+The register file's code-table read address reaches all 66 entries across
+the band, so its read path is set by the wire load of its cells. Sign-off
+times the slow corner with a 5% derate and 1.12 times the extracted
+capacitance, which take about 0.9 ns from that path against the flow's own
+view, so the derivative's repair aims at 1.2 ns of setup slack in that view
+(run record 23).
+
 10.4 Pins
 ---------
 
