@@ -46,6 +46,17 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 22   dbaa890     release, block             +1.170    0.00      +0.062     n/a       0 (h)     49.3% of the L core
 22   dbaa890     release, ECO level         +0.817    0.00      +0.072     n/a       0 (h)     49.4% of the L core
 22   dbaa890     release, revision B        +0.618    0.00      +0.072     n/a       0 (h)     49.4% of the L core
+23   217b28d     compact, placement (i)     +0.93     0.00      n/a        n/a       n/a       63.2% of the L core
+23   217b28d     compact, sign-off but DRC  +0.085    0.00      +0.079     84 (c)    not run   64.7% of the L core
+23   a9278c7     compact, sign-off but DRC  +0.347    0.00      +0.060     322 (c)   not run   64.8% of the L core
+24   a9278c7     GDS, whole sign-off        +1.170    0.00      +0.062     n/a       0 (d)     49.3% of the L core
+24   a9278c7     ECO, whole sign-off        +0.817    0.00      +0.072     n/a       0 (d)     49.4% of the L core
+24   a9278c7     revision B, sign-off       +0.618    0.00      +0.072     n/a       0 (d)     49.4% of the L core
+24   a9278c7     compact, whole sign-off    +0.347    0.00      +0.060     n/a       0 (d)     64.8% of the L core
+25   a9278c7     release, block             +1.170    0.00      +0.062     n/a       0 (h)     49.3% of the L core
+25   a9278c7     release, ECO level         +0.817    0.00      +0.072     n/a       0 (h)     49.4% of the L core
+25   a9278c7     release, revision B        +0.618    0.00      +0.072     n/a       0 (h)     49.4% of the L core
+25   a9278c7     release, compact           +0.347    0.00      +0.060     n/a       0 (h)     64.8% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -53,14 +64,15 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
 (d) The kit deck with the extra rules, run to the end (run records 08, 14,
-    17, 18 and 21).
+    17, 18, 21 and 24).
 (e) Density rules only, on the layout of run 08 (run record 09).
 (f) Density rules only, with the denser fill; each failing window reaches
     into the notch (run record 10).
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
 (h) The kit deck without its extra rules, as a release run of over 10,000
-    cells runs it (run records 15, 19 and 22).
+    cells runs it (run records 15, 19, 22 and 25).
+(i) The flow's own timing after placement, ideal clocks.
 
 Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
@@ -85,3 +97,12 @@ revision B, ``stubcomp_metal``, a metal-only ECO on the kit-update ECO's
 layout, timed with the kit update's extraction rules. Run 21 signed off the
 three levels from one clean checkout, and run 22 passed their release runs;
 commit dbaa890 is release 1.2.
+
+Run 23 is the compact derivative, ``stubcomp_compact``, in the working
+build: its first layout (placement row), its second with the clock tree's
+sink clusters set from the gated groups, and its third with the setup
+margin of the flow's repair, whose commit run 24 rebuilt. Its slack is
+timed with the kit update's extraction rules. Run 24 signed off the four
+levels of release 1.3 from one clean checkout, with the three levels of
+release 1.2 built to the same final DEFs as in run 21, and run 25 passed
+their release runs; commit a9278c7 is release 1.3.

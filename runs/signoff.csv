@@ -14,6 +14,21 @@ stubcomp,setup_slack_ns,1.17028
 stubcomp,synth_cells,37149
 stubcomp,timed_endpoints,25511
 stubcomp,wire_length_um,2.5723e+06
+stubcomp_compact,bench_frame_latency_cycles,11
+stubcomp_compact,bench_stubs_per_crossing,24
+stubcomp_compact,cell_area_um2,721580
+stubcomp_compact,core_area_um2,1.86454e+06
+stubcomp_compact,die_area_um2,2.29566e+06
+stubcomp_compact,excepted_endpoints,186
+stubcomp_compact,exceptions,10
+stubcomp_compact,hold_slack_ns,0.060388
+stubcomp_compact,max_delays_ns,12
+stubcomp_compact,period_ns,8.333
+stubcomp_compact,power_mw,23.035
+stubcomp_compact,setup_slack_ns,0.346502
+stubcomp_compact,synth_cells,36959
+stubcomp_compact,timed_endpoints,25511
+stubcomp_compact,wire_length_um,2.55155e+06
 stubcomp_eco,bench_frame_latency_cycles,11
 stubcomp_eco,bench_stubs_per_crossing,24
 stubcomp_eco,cell_area_um2,727462
