@@ -22,7 +22,8 @@ FLOW_RESULTS       =  $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/stubcomp/$(FLO
 FLOW_REPORTS       =  $(FLOW_BUILD)/reports
 FLOW_DESIGN_FILES  =  $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
 FLOW_CONSTRAINTS   =  $(wildcard constraints/*.sdc)
-FLOW_READERS       =  flow/check_constraints.tcl flow/check_placed.tcl flow/report_timing.tcl flow/picture.tcl flow/picture_spares.tcl flow/pdn_ir.tcl
+FLOW_READERS       =  flow/check_constraints.tcl flow/check_placed.tcl flow/report_timing.tcl flow/picture.tcl flow/picture_spares.tcl \
+                      flow/picture_congestion.tcl flow/pdn_ir.tcl
 FLOW_SCRIPTS       =  $(sort flow/config.mk $(FLOW_CONFIG)) $(filter-out $(FLOW_READERS),$(wildcard flow/*.tcl))
 
 # Synthesis bars the cells that the platform bars, less the instantiated clock

@@ -93,6 +93,17 @@ $(FLOW_REPORTS)/stubcomp_route.png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) openroad -no_splash -exit flow/picture.tcl > $@.log 2>&1
 
+# The gcell edges that global routing left congested, over the placed cells
+.PHONY: picture_congestion
+
+picture_congestion: $(FLOW_REPORTS)/stubcomp_congestion.png
+
+$(FLOW_REPORTS)/stubcomp_congestion.png: $(FLOW_RESULTS)/5_1_grt.odb flow/picture_congestion.tcl
+	mkdir -p $(FLOW_REPORTS)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS)/5_1_grt.def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CONGESTION_REPORT=$(FLOW_REPORTS)/ihp-sg13g2/stubcomp/$(FLOW_VARIANT)/congestion.rpt \
+	  SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) openroad -no_splash -exit flow/picture_congestion.tcl > $@.log 2>&1
+
 # The spare cells alone, with the SRAMs, in the final layout
 .PHONY: picture_spares
 

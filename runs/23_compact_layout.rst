@@ -9,7 +9,10 @@ then floorplan, placement, clock tree, global route, detailed route and GDS
 with ``make compact_gds`` (``NUM_CORES`` 4). The floorplan script was
 written after the review of section 10 had been started, and findings D1 to
 D7 (``doc/design_review.rst`` 1.3) came in before the first placement was
-judged. Three layouts were made, each judged at placement and global route
+judged. Each layout was judged at global route before detailed routing was
+started, but this record was written after the layouts were routed, and
+the overflow map of section 3 was drawn afterwards from the third layout's
+files. Three layouts were made, each judged at placement and global route
 before it was routed, and two partial sign-offs (every check but ``drc``,
 ``frozen`` and the record) were run on the second and third.
 
@@ -87,7 +90,17 @@ demand; the other congested edges lie in the middle of the band around the
 code tables (x 300 to 500 um, y 500 to 600 um), all horizontal. The third
 layout's repair (section 4) sized up cells there, and its tightest window
 moved to (547.2, 633.6) um in the band, with more congested edges, mostly
-on Metal3. Release 1.2 routed clean from a like
+on Metal3. The picture below is the third layout's overflow map, drawn by
+``make compact_picture_congestion`` from its global-route DEF and the
+router's congestion report: each congested gcell edge is a box in the
+colour of TopMetal2, a layer the block does not use. The 214 edges that
+the router still listed after its last repair lie in one patch of the band,
+mostly x 450 to 650 um and y 500 to 750 um, among the encoders' nets.
+
+.. image:: ../doc/images/compact_congestion.png
+   :width: 60%
+
+Release 1.2 routed clean from a like
 figure, no edge was short of tracks, and timing was met, so detailed
 routing was started. It ended with no violation in both layouts::
 

@@ -252,7 +252,7 @@ Other targets:
 | `make metal_map_bad` | the mapping must fail on a change that no tie or spare gate of the register's cone gives |
 | `make mask_diff`, `make worst_paths_metal` | layers that revision B changed; its worst paths through the spare gates |
 | `make clock_report_metal`, `make handoff_metal` | revision B's clock report and views, held to the block's abstract |
-| `make compact_synth` to `make compact_gds`, `make compact_picture_route` | the compact derivative's flow stages and pictures, as the flow variant `compact` under `build/compact` |
+| `make compact_synth` to `make compact_gds`, `make compact_picture_route`, `make compact_picture_congestion` | the compact derivative's flow stages and pictures, its overflow map among them, as the flow variant `compact` under `build/compact` |
 | `make compact_check_floorplan`, `make compact_check_floorplan_bad` | the derivative's floorplan check with its outline bounds (`COMPACT_DEF`, the placed DEF by default), and its failing case |
 | `make compact_pin_order`, `make compact_pin_order_bad` | the derivative's pin table against `doc/pin_order_compact.rst` and its order along each edge against `doc/pin_order.rst`, and the failing case |
 | `make compact_clock_report`, `make compact_hold_share`, `make compact_banned_cells`, `make compact_handoff`, `make compact_worst_paths` | the derivative's own checks, views and worst paths |
