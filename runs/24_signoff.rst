@@ -200,7 +200,27 @@ connects as a constant one. The layout added no cell. The count matches
 this one instance, which has no connection in the start netlist and one in
 the final netlist; the check's own way of counting was not read.
 
-6 Not run
+6 Grid pieces in the SRAM channels
+==================================
+
+The derivative's power grid stage warns of six pieces of the grid cut off
+from the rest of their net (PSM-9098 in ``2_4_floorplan_pdn.log``, and in
+CI)::
+
+  Cut off from the main part of net VDD: 5 part(s) with 0 cell and 0 block pins. The largest:
+    (534.240, 11.120) - (577.920, 204.750) um, 0 cell and 0 block pins, with a port; ...
+  Cut off from the main part of net VSS: 1 part(s) with 0 cell and 0 block pins. The largest:
+    (249.120, 10.710) - (292.800, 200.970) um, 0 cell and 0 block pins, with a port.
+
+Each lies in a channel between two SRAMs, where the rails of rows that
+hold no cell and a piece of a TopMetal1 strap are not joined to the rest of
+the grid; the cause in the grid script was not analysed. Each has a TopMetal1 supply
+pin, so the sign-off's grid check, which asks that every piece can be fed
+from outside, passes, and none carries current. The block's channels of
+65.6 um give no such piece. They are left as they are in release 1.3 and
+listed in the README; removing them changes the grid script and the layout.
+
+7 Not run
 =========
 
 The release runs follow in run record 25. The integration views of the

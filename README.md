@@ -183,7 +183,13 @@ sign-off command's `utilisation_pct` of the derivative (58.1%) takes the
 core's height from its rows, which stop beside the north SRAMs; the
 project's floorplan check measures the L-shaped core (64.8%). Its global
 routing left 322 congested edges, none short of tracks, which the detailed
-router cleared (run 23).
+router cleared (run 23). Its grid has six pieces cut off from the rest of their net, in
+the channels between SRAMs (one of VSS between the south SRAMs of columns 0
+and 1, five of VDD between columns 1 and 2 and between 2 and 3): rails of
+rows that hold no cell and TopMetal1 strap pieces, each of them a supply pin
+that the chip's TopMetal2 can feed. They carry no current, the sign-off's
+grid check accepts them since each has a port, and they are left as they
+are; they are seen only as warnings of the power grid stage (PSM-9098).
 
 ## Build and test
 
