@@ -123,6 +123,25 @@ difference of two reads less than one wrap apart. The collision rules of
 section 5 stand: a clear in the cycle of a wrap leaves that cycle's
 increment, and a read in that cycle returns the value before it.
 
+The fine-zone derivative (``stubcomp_fine``) is revision B with 1,024
+window entries per lane and differs in the registers listed below and
+nowhere else.
+
+===========  =============  ==================================================
+Address      Name           Fine-zone derivative
+===========  =============  ==================================================
+0x00         ID             0x5C00 + NUM_TABLES x 16 + 3 (0x5C23)
+0x03         SRAM_ADDR      bits 12:10 lane, bits 9:0 entry
+0x04         SRAM_DATA      window entry at SRAM_ADDR; the address then
+                            increments by 1 (bits 12:0, wrapping)
+===========  =============  ==================================================
+
+An entry is addressed as ``{zone, width}`` with the zone taken from position
+bits 7:1. Where an entry has position step 2 or 3, its twin (entry address
+bit 3 inverted) must hold the same value, or frames cannot be decoded
+(specification, section 11.2). Software tells the derivative from the other
+releases by ID, which it reads before it loads the tables.
+
 CODE_ADDR entries 33 to 63 are unmapped: a data access there reads 0,
 writes nothing and still increments the address. A code table that does not
 exist (table NUM_TABLES or more) is unmapped in the same way.

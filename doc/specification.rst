@@ -610,7 +610,8 @@ from it.
 
 The compact derivative keeps this arrangement on a smaller outline, with
 its own SRAM pitch, pin places, grid offsets and clock tree settings
-(section 10).
+(section 10). The fine-zone derivative keeps the outline and pins with
+taller SRAMs (section 11).
 
 7 Test
 ======
@@ -1070,7 +1071,161 @@ is 11 columns of 189.2 um and 6 rows of 178.3 um. Points in an SRAM, a
 channel or the notch are left out, which leaves 39 clusters (6,510 um2,
 1.2% of the synthesized cell area).
 
-11 Design review
+11 Fine-zone derivative
+=======================
+
+11.1 Targets
+------------
+
+``stubcomp_fine`` is revision B (section 9.3) with twice the window entries
+per lane, for the modules of the inner barrel ring. Their strips tilt more
+steeply, and one entry per four half-strips no longer follows their bend
+offsets. Its chip keeps the slot of release 1.2, so the derivative takes the
+block's outline, notch and pin positions, and the chip's floorplan takes it
+unchanged. Like the compact derivative it is built with the kit update from
+synthesis on, and every mission limit of the block holds.
+
+=====================  ====================  ==========================================
+Target                 Value                 Origin
+=====================  ====================  ==========================================
+die_area_um2           <= 2,834,200          the block's outline, a limit of the
+                                             specification
+outline and pins       release 1.0's         the chip's floorplan of release 1.2
+power_mw               <= 25.5               the power target of release 1.1 (section 8.2)
+utilization            about 62%             the block's core with 1,024-entry SRAMs,
+                                             measured like the block's 49.3%
+window entries         1,024 per lane        zones of two half-strips
+=====================  ====================  ==========================================
+
+The sources are the patched copies of revision B (``eco/revision_b.patch``)
+with the derivative's own patch on top (``eco/fine.patch``), so that no other
+level's RTL, model or bench changes.
+
+11.2 Window table and registers
+-------------------------------
+
+Each lane's SRAM holds 1,024 window entries addressed by ``{zone, width}``,
+where the zone is position bits 7:1 (128 zones of two half-strips). The
+entry format, the re-quantization (section 3.2), the coder, the compaction
+network and the budget controller are those of revision B.
+
+Two registers change, as listed below (interface description, section 4).
+
+=========  =====================================  ==========================================
+Register   Revision B                             Fine-zone derivative
+=========  =====================================  ==========================================
+ID         0x5C22                                 0x5C00 + NUM_TABLES x 16 + 3 (0x5C23)
+SRAM_ADDR  bits 11:9 lane, bits 8:0 entry;        bits 12:10 lane, bits 9:0 entry;
+           SRAM_DATA increments bits 11:0         SRAM_DATA increments bits 12:0
+=========  =====================================  ==========================================
+
+The entry field keeps the low bits, so the auto-increment still walks a
+lane's entries and then the next lane's, and one write of SRAM_ADDR followed
+by 8,192 writes of SRAM_DATA loads every table. The lane field moves up by
+one bit. Software of release 1.2 that writes lane ``l`` and entry ``e`` as
+``l x 512 + e`` reaches lane ``l / 2`` and entry ``(l mod 2) x 512 + e`` on
+the derivative, with no error. Such a table would be wrong in any case,
+since an entry of release 1.2 covers four half-strips and the derivative
+needs one for each pair, so software reads ID before it loads the tables:
+the low nibble 3 marks the fine-zone derivative, 2 revision B and 1 release
+1.1.
+
+The quantized position is sent most significant bit first, and a decoder
+reads the zone from it before it knows the entry. A position step of 2 sends
+only bits 7:2, which leaves bit 1, and with it the entry, unknown. The
+tables must therefore obey one rule: where an entry has position step 2 (or
+3), its twin entry (same lane and width, the other zone of the pair, entry
+address bit 3 inverted) must be identical. A decoder then reads six bits,
+looks at the even twin, and reads the seventh bit only where its step is 0
+or 1. The block cannot check the rule, so a table that breaks it gives
+frames that decode wrongly. The benches' tables obey it.
+
+11.3 SRAMs and timing
+---------------------
+
+The SRAMs are eight RM_IHPSG13_1P_1024x16_c2_bm_bist (236.8 x 336.46 um),
+behind the same wrapper with a 10-bit address. At the slow corner the read
+takes 7.12 ns from clock to data, against 6.25 ns for the 512x16. With
+8.333 ns, 250 ps of uncertainty and the 5% derate, a path may take
+(8.333 - 0.25) / 1.05 = 7.70 ns, so 0.58 ns remain for the wire from the
+data pins to the SO registers and their setup. The SO registers stand at
+the pins: after global placement each one is moved to the column of the
+data pin that drives it, just outside the SRAM's pin edge, and is legalized
+from there.
+
+The SRAM's clock pin is driven ahead of its SO registers' leaf buffers, from
+the net of the lane's clock gate, so the macro's clock arrives earlier than
+theirs and the read path gains that difference. The address, data and
+enable paths into the SRAM lose it, and they have several nanoseconds to
+spare at the slow corner. At the fast corner an early macro clock makes
+hold on the SRAM's inputs easier, not harder, since their launching
+registers are clocked later than the macro. Hold on those inputs is shown at
+the fast corner in the run record.
+
+The address path runs from the stub input registers at the west edge,
+through the lane's address multiplexer, to the SRAM's pins. For the column
+farthest east it is about 1,000 um of wire.
+
+11.4 Outline, SRAMs and data flow
+---------------------------------
+
+The die is the block's, 2,185.92 x 1,296.54 um with the notch of
+968.64 x 570.78 um at the northeast, and every pin keeps release 1.0's
+position (``doc/pin_order.rst``). A check holds the outline and the pins to
+release 1.0's abstract, leaving out the SRAMs, whose size and places
+change.
+
+The SRAMs stand as in the block, two rows of four across the west part with
+the block's column pitch of 302.4 um, flush with the core's west, north and
+south edges. The north row is in R0 with its pins facing south, the south
+row mirrored with its pins facing north, and lanes 2k and 2k+1 share column
+k. The rows are 336.46 um tall, so the band between them, which carries the
+lanes, is 600.94 um (347.80 to 948.74 um), where the block's is 894 um. The
+notch's inner corner stands at (1,207.20, 714.42) on the core, inside the
+band's height, so the lanes' results flow east along the band straight to
+the encoders and the compaction network at that corner, and the frame store
+takes the south part below the notch. The channels of 65.6 um between the
+SRAMs hold no cells and carry the grid over the SRAMs' Metal1 to Metal4
+blockage.
+
+The stub pins keep their places from 218 to 1,079 um, so the northmost and
+southmost channels' pins face an SRAM's west side rather than the band.
+Their wires run north or south in the 10.08 um between the die edge and the
+core before they turn east, which the global route shows.
+
+The cells take about 726,000 um2 after scan, the tree, repair and spares,
+and the SRAMs 637,400 um2, in an L-shaped core of 2,206,000 um2: about 62%.
+The floorplan check's figure is the one reported.
+
+11.5 Power grid and spares
+--------------------------
+
+The grid is that of section 6. The SRAM grid's Metal5 straps at 30 um
+cover the taller macros over their whole height. No piece of the grid may be
+cut off from its net, which an own check of the grid stage's layout finds.
+The spare clusters are those of section 9.1, on the 200 um grid of the
+block.
+
+11.6 Clock tree
+---------------
+
+The tree is planned for this placement, with the clock gates placed at their
+registers as in the compact derivative (section 10.6). The leaf size is set
+by the clock slew and by the fanout limit. Sign-off bounds the slew at a
+register's clock pin to 150 ps at the typical corner, and the plan holds it
+at the slow corner, which is slower. There a sg13g2_buf_8 reaches 150 ps at
+about 175 fF and a scan flop's clock pin takes 2.75 fF, so the slew would
+allow over 40 sinks on a leaf with 100 um of wire. The cells' fanout limit
+of 8 is checked by the sign-off on every net, clock nets included, so a
+leaf holds at most 8 sinks. Eight sinks take 22 fF, which leaves about
+150 fF of wire (about 790 um at the 0.19 fF/um of Metal2 to Metal4 with the
+kit update) within the slew bound. A cluster can then be 150 um across
+(``CTS_CLUSTER_DIAMETER``), which holds the largest frame header group
+(135 um) and the median 16-bit word group (106 um) whole, and a word group
+of 16 needs two leaves. The tree's buffers, clock power and skew are
+compared with the compact's in the run record.
+
+12 Design review
 ================
 
 The review findings and the cases that changed this plan are kept in the
