@@ -17,6 +17,7 @@ all: place
 -include eco/eco.mk
 -include eco/metal.mk
 -include flow/compact.mk
+-include flow/fine.mk
 -include tools/sim.mk
 
 # ------------------------------------------------------------------------------

@@ -19,14 +19,15 @@ METAL_DESIGN     = $(METAL_SOURCES)/design.json
 
 metal_sources: $(METAL_DESIGN)
 
-$(METAL_DESIGN): $(METAL_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/*/*.sv) \
-    tests/stubcomp_gating_tb.sv
-	rm -rf $(METAL_SOURCES)
-	mkdir -p $(METAL_SOURCES)/tests
-	cp -r rtl model tb $(METAL_SOURCES)/
-	cp tests/stubcomp_gating_tb.sv $(METAL_SOURCES)/tests/
-	for patch_file in $(METAL_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCES) < $$patch_file || exit 1; \
+# Sources of folder $(1) patched by $(2) in turn; $(3), when given, names the
+# SRAM master in the copy's design description
+define PATCH_SOURCES
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r rtl model tb $(1)/
+	cp tests/stubcomp_gating_tb.sv $(1)/tests/
+	for patch_file in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -d $(1) < $$patch_file || exit 1; \
 	done
 	python3 -c 'import json, sys; \
 	  prefix = sys.argv[2] + "/"; \
@@ -37,7 +38,13 @@ $(METAL_DESIGN): $(METAL_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/
 	  bench = design["bench"]; \
 	  bench["files"] = [moved(path) for path in bench["files"]]; \
 	  bench["inc"] = [moved(path) for path in bench["inc"]]; \
-	  json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' design.json $(METAL_SOURCES)
+	  design["macros"] = sys.argv[3:] or design["macros"]; \
+	  json.dump(design, open(sys.argv[2] + "/design.json", "w"), indent=2)' design.json $(1) $(3)
+endef
+
+$(METAL_DESIGN): $(METAL_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.svh tb/*/*.sv) \
+    tests/stubcomp_gating_tb.sv
+	$(call PATCH_SOURCES,$(METAL_SOURCES),$(METAL_PATCHES))
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL

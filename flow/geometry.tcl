@@ -54,5 +54,14 @@ proc floorplan_geometry {} {
   dict set geometry row_end_x [expr {[dict get $geometry core_x0] + 4 * [dict get $geometry sram_width] + 3 * $gap}]
   dict set geometry band_y0 [expr {[dict get $geometry core_y0] + [dict get $geometry sram_height]}]
   dict set geometry band_y1 [dict get $geometry north_row_y]
+
+  # The pins' band lies between rows of SRAMs PIN_SRAM_HEIGHT tall, where a
+  # derivative keeps the pins of a release with other SRAMs
+  set pin_sram_height [dict get $geometry sram_height]
+  if {[info exists ::env(PIN_SRAM_HEIGHT)]} {
+    set pin_sram_height $::env(PIN_SRAM_HEIGHT)
+  }
+  dict set geometry pin_band_y0 [expr {[dict get $geometry core_y0] + $pin_sram_height}]
+  dict set geometry pin_band_y1 [expr {[dict get $geometry core_y1] - $pin_sram_height}]
   return $geometry
 }

@@ -37,8 +37,8 @@ set west {}
 foreach channel {0 2 4 6} { lappend west {*}[bus stub_ch$channel] }
 lappend west stub_strobe
 foreach channel {7 5 3 1} { lappend west {*}[bus stub_ch$channel] }
-set band_y0 [dict get $geometry band_y0]
-set band_y1 [dict get $geometry band_y1]
+set band_y0 [dict get $geometry pin_band_y0]
+set band_y1 [dict get $geometry pin_band_y1]
 set pitch [expr {floor(($band_y1 - $band_y0) / ([llength $west] + 1) / $track_y) * $track_y}]
 set top [snap [expr {($band_y0 + $band_y1) / 2 + ([llength $west] - 1) / 2.0 * $pitch}] $track_y]
 foreach pin $west {

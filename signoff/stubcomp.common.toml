@@ -1,10 +1,7 @@
 # ------------------------------------------------------------------------------
 # stubcomp.common.toml
-# Sign-off settings shared by the block, its ECO and revision B
+# Sign-off settings shared by every level
 # ------------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[mode]]
 name = "func"

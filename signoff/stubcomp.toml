@@ -3,7 +3,8 @@
 # Sign-off configuration of the stub compressor
 # ------------------------------------------------------------------------------
 
-include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml"]
+include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml",
+           "signoff/stubcomp.sram_512x16.toml"]
 
 # The kit deck's latch-up rules run on one core for about three hours on this
 # die, the command's time-out, so every time-out is doubled

@@ -3,7 +3,8 @@
 # Sign-off configuration of the compact derivative
 # ------------------------------------------------------------------------------
 
-include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp_compact.feeds.toml", "signoff/stubcomp.common.toml"]
+include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp_compact.feeds.toml", "signoff/stubcomp.common.toml",
+           "signoff/stubcomp.sram_512x16.toml"]
 name    = "stubcomp_compact"
 
 # The kit deck's latch-up rules take hours on one core at this size, so every

@@ -3,7 +3,8 @@
 # Sign-off configuration of the kit-update ECO
 # ------------------------------------------------------------------------------
 
-include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml"]
+include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml",
+           "signoff/stubcomp.sram_512x16.toml"]
 name    = "stubcomp_eco"
 
 # The kit deck's latch-up rules run on one core for about three hours on this

@@ -3,7 +3,8 @@
 # Sign-off configuration of revision B, a metal-only ECO
 # ------------------------------------------------------------------------------
 
-include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml"]
+include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml",
+           "signoff/stubcomp.sram_512x16.toml"]
 name    = "stubcomp_metal"
 
 # The kit deck's latch-up rules run on one core for about three hours on this
