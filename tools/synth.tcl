@@ -16,7 +16,7 @@ set threads      [setting NUM_CORES 4]
 set dont_use     [setting SYNTH_DONT_USE ""]
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir     $::env(SRAM_DIR)
-set sram         RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram         [setting SRAM RM_IHPSG13_1P_512x16_c2_bm_bist]
 file mkdir $output_dir
 
 # File list from the design description
