@@ -76,7 +76,7 @@ $(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt &: $(STAMPS)/synth.sum
 	rm -f $(SYNTH_DIR)/stubcomp.v $(SYNTH_DIR)/units.rpt
 	mkdir -p $(SYNTH_DIR)
 	env DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) NUM_TABLES=$(NUM_TABLES) \
-	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) SRAM=$(SRAM) SRAM_DIR=$(SRAM_DIR) \
 	  SYNTH_SDC=constraints/stubcomp_func.sdc SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  $(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/units.rpt
