@@ -39,8 +39,8 @@ COMPACT_FINAL_NETLIST = $(COMPACT_RESULTS)/6_final.v
 COMPACT_PINS          = doc/pin_order_compact.rst
 COMPACT_PIN_TITLE     = Pin order of the stubcomp_compact derivative
 
-.PHONY: compact_check_floorplan compact_check_floorplan_bad compact_pin_order compact_pin_order_bad \
-  compact_feeds compact_banned_cells compact_hold_share compact_early ci-compact
+.PHONY: compact_check_grid compact_check_grid_bad compact_check_floorplan compact_check_floorplan_bad \
+  compact_pin_order compact_pin_order_bad compact_feeds compact_banned_cells compact_hold_share compact_early ci-compact
 
 # Outline, utilization, pins by edge, SRAM rows, layers and chains, on the
 # placed design and (COMPACT_DEF) the final one
@@ -56,6 +56,19 @@ compact_check_floorplan_bad: compact_place
 	! python3 scripts/check_floorplan.py $(COMPACT_CHECKS)/wide_die.def $(COMPACT_FLOW) $(COMPACT_OUTLINE) \
 	  > $(COMPACT_CHECKS)/wide_die.log 2>&1
 	$(call EXPECT_FAILURE,tests/cases/wide_die.sed,$(COMPACT_CHECKS)/wide_die.log)
+
+# The derivative's grid after the grid stage: no piece cut off from its net,
+# and a strap whose vias are taken away fails
+compact_check_grid: compact_floorplan
+	$(GRID_CHECK) $(COMPACT_RESULTS)/2_floorplan.def
+
+compact_check_grid_bad: compact_floorplan
+	mkdir -p $(COMPACT_CHECKS)
+	ODB_FILE=$(COMPACT_RESULTS)/2_floorplan.odb CASE_DEF=$(abspath $(COMPACT_CHECKS))/cut_strap.def \
+	  $(PNR_CMD) tests/cases/cut_strap.tcl > $(COMPACT_CHECKS)/cut_strap.edit.log 2>&1 \
+	  || { tail -5 $(COMPACT_CHECKS)/cut_strap.edit.log; exit 1; }
+	! $(GRID_CHECK) $(COMPACT_CHECKS)/cut_strap.def > $(COMPACT_CHECKS)/cut_strap.log 2>&1
+	$(call EXPECT_FAILURE,tests/cases/cut_strap.tcl,$(COMPACT_CHECKS)/cut_strap.log)
 
 # The derivative's pin table, written from the layout, must equal the
 # committed one, and its order along each edge must be the block's
@@ -95,6 +108,6 @@ compact_hold_share: compact_gds
 compact_early: compact_place
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RESULTS)/3_place.def --out $(BUILD)/signoff_compact_early
 
-ci-compact: eco_kit compact_place compact_check_floorplan compact_check_floorplan_bad compact_pin_order \
-    compact_pin_order_bad compact_equiv compact_early
+ci-compact: eco_kit compact_place compact_check_grid compact_check_grid_bad compact_check_floorplan \
+    compact_check_floorplan_bad compact_pin_order compact_pin_order_bad compact_equiv compact_early
 	$(MAKE) --no-print-directory banned_cells ECO_NETLIST=$(COMPACT_RESULTS)/3_place.v ECO_DEF=$(COMPACT_RESULTS)/3_place.def

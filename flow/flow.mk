@@ -176,6 +176,28 @@ check_floorplan_bad: $(FLOW_RESULTS)/3_place.odb
 	@echo "check_floorplan fails on a spare flop whose clock is no longer tied, as it must"
 
 # -----------------------------------------------------------------------------
+# Power grid check
+# -----------------------------------------------------------------------------
+
+# Every piece of the VDD and VSS special wiring joined to its net's main
+# piece, on the DEF after the grid stage
+GRID_LEF   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+GRID_CHECK = python3 scripts/check_grid.py --lef $(GRID_LEF) --nets VDD VSS --
+
+.PHONY: check_grid check_grid_bad
+
+check_grid: $(FLOW_RESULTS)/2_floorplan.odb
+	$(GRID_CHECK) $(FLOW_RESULTS)/2_floorplan.def
+
+# A TopMetal1 strap whose vias are taken away must fail
+check_grid_bad: $(FLOW_RESULTS)/2_floorplan.odb
+	mkdir -p $(CASES)
+	ODB_FILE=$< CASE_DEF=$(abspath $(CASES))/cut_strap.def $(PNR_CMD) tests/cases/cut_strap.tcl \
+	  > $(CASES)/cut_strap.edit.log 2>&1 || { tail -5 $(CASES)/cut_strap.edit.log; exit 1; }
+	! $(GRID_CHECK) $(CASES)/cut_strap.def > $(CASES)/cut_strap.log 2>&1
+	$(call EXPECT_FAILURE,tests/cases/cut_strap.tcl,$(CASES)/cut_strap.log)
+
+# -----------------------------------------------------------------------------
 # Placed-design check
 # -----------------------------------------------------------------------------
 
@@ -238,7 +260,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci-flow: synth floorplan place check_placed check_placed_bad check_floorplan check_floorplan_bad equiv early
+ci-flow: synth floorplan check_grid check_grid_bad place check_placed check_placed_bad check_floorplan check_floorplan_bad equiv early
 
 include flow/route.mk
 include flow/handoff.mk

@@ -93,6 +93,106 @@ puts [format "pdn: TopMetal1 offset %.2f um, %.2f um clear; Metal5 offset %.2f u
   $top_offset $top_clearance $metal5_offset $metal5_clearance]
 
 # -----------------------------------------------------------------------------
+# Rows that no strap reaches
+# -----------------------------------------------------------------------------
+
+# Rails join the grid only by via stacks to TopMetal1 straps of their own net
+# that lie across them in full. A channel between two SRAMs narrower than the
+# strap period plus a strap holds straps of one net only (the compact's 48.3 um
+# channels), so the other net's rails there would be pieces cut off from the
+# grid. Rows are removed, before the grid is built, while one of their rails
+# lies in a run of abutting rails of its net that no strap of that net crosses
+# in full and no instance stands on them. Where every run is reached, as at the
+# block, no row is touched. Straps alternate from the core's west edge, ground
+# first (define_pdn_grid's default).
+proc unreached_rows {block units core_x0 core_x1 offset period width} {
+  set straps {VSS {} VDD {}}
+  for {set k 0} {1} {incr k} {
+    set x [expr {$core_x0 + $offset + $k * $period}]
+    if {$x + $width / 2 > $core_x1} break
+    dict lappend straps [expr {$k % 2 ? "VDD" : "VSS"}] $x
+  }
+  # Rails by net and height: row edges in microns
+  set rails {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    switch [$row getOrient] {
+      R0 { set nets {VSS VDD} }
+      MX { set nets {VDD VSS} }
+      default { error "row [$row getName] has orientation [$row getOrient]" }
+    }
+    set x0 [expr {double([$box xMin]) / $units}]
+    set x1 [expr {double([$box xMax]) / $units}]
+    foreach net $nets y [list [$box yMin] [$box yMax]] {
+      dict lappend rails [list $net $y] [list $x0 $x1 $row]
+    }
+  }
+  # Runs of abutting rails; a run that no strap crosses in full marks its rows
+  set unreached {}
+  dict for {key segments} $rails {
+    set net [lindex $key 0]
+    set runs {}
+    foreach segment [lsort -real -index 0 $segments] {
+      lassign $segment x0 x1 row
+      if {[llength $runs] && $x0 <= [lindex $runs end 1]} {
+        lset runs end 1 [expr {max([lindex $runs end 1], $x1)}]
+        lset runs end 2 [concat [lindex $runs end 2] [list $row]]
+      } else {
+        lappend runs [list $x0 $x1 [list $row]]
+      }
+    }
+    foreach run $runs {
+      lassign $run x0 x1 rows
+      set reached 0
+      foreach x [dict get $straps $net] {
+        if {$x - $width / 2 >= $x0 && $x + $width / 2 <= $x1} {
+          set reached 1
+          break
+        }
+      }
+      if {!$reached} {
+        lappend unreached {*}$rows
+      }
+    }
+  }
+  return [lsort -unique $unreached]
+}
+
+set removed_rows {}
+while {1} {
+  set rows [unreached_rows $block $units [dict get $geometry core_x0] [dict get $geometry core_x1] \
+    $top_offset $period $top_width]
+  if {![llength $rows]} break
+  # Rows with an instance on them stay
+  set occupied {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach row $rows {
+      set row_box [$row getBBox]
+      if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin] &&
+          [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        dict set occupied $row [$inst getName]
+      }
+    }
+  }
+  set progress 0
+  foreach row $rows {
+    if {[dict exists $occupied $row]} continue
+    lappend removed_rows [$row getName]
+    odb::dbRow_destroy $row
+    set progress 1
+  }
+  if {!$progress} {
+    puts "pdn: [llength $rows] rows that no strap reaches hold instances, such as [dict get $occupied [lindex $rows 0]]"
+    break
+  }
+}
+if {[llength $removed_rows]} {
+  puts "pdn: removed [llength $removed_rows] rows that no strap of one of their nets reaches, the first [lindex $removed_rows 0]"
+}
+
+# -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
 
