@@ -509,6 +509,102 @@ strap offsets and the spare area held and are not listed.
      - Corrected: the block's pitch is 302.4 um, two steps of 151.2 um.
      - floorplan check of the block (macros)
 
+1.4 Fine-zone derivative
+------------------------
+
+Specification section 11 (the fine-zone derivative) was reviewed from that
+section and the requirements alone, before the floorplan script, by working
+these cases through it with the kit's Liberty and LEF figures: the SRAM read
+path at the slow corner with the SO registers at the data pins, the address
+path from the west edge to the farthest SRAM, hold on the SRAM's inputs
+with an early macro clock, routing demand in the 600 um band and at the
+notch's inner corner at 62%, IR drop under the straps over the taller
+macros, and software of release 1.2 writing SRAM_ADDR. The address path
+(about 6.7 ns of slack less the early clock), hold from the data pins to the
+SO registers (+2.4 ns at the fast corner), the band's track count (about
+310 nets against 2,670 tracks), the west edge's pins beside the SRAMs
+(20 a side against 21 tracks a layer), the IR bound (under 0.7% for one
+macro on one strap) and the outline arithmetic held and are not listed.
+
+.. list-table:: Review findings on the fine-zone derivative
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - With every lane reading every cycle, the 1024x16's read energy
+       (26.49 pJ at the typical corner, 19.57 pJ for the 512x16) gives
+       25.4 mW for the eight SRAMs alone, the whole power target.
+     - high
+     - Not a layout change: the reads are the function. The target is
+       measured on the workload run over its whole length (section 8.2),
+       where the sign-off's per-instance table gives each SRAM a small
+       share. The full-rate figure is given to the chip as an estimate
+       from the Liberty read energy in the integration notes.
+     - sign-off power on the workload; power by unit in the run record
+   * - E2
+     - A position step of 3 sends five position bits, so two bits of the
+       entry are unknown and the twin rule does not cover it.
+     - medium
+     - Not accepted: a step of 3 acts as 2 (section 3.1), so six bits are
+       always sent; the rule names steps 2 and 3 for that reason.
+     - bench runs with random tables that hold steps of 3 (``random``)
+   * - E3
+     - Software of release 1.2 loads lanes 0 to 3 with two old tables each
+       and reads back what it wrote, so its own check passes and only the
+       ID tells.
+     - medium
+     - Not changed: the register map of the derivative is fixed by its
+       requirement (SRAM_ADDR gains a bit, ID a value). The interface and
+       the integration notes state the outcome and that software reads ID
+       before it loads tables.
+     - gating bench ``id`` and ``entry_high`` runs
+   * - E4
+     - The SRAM's input hold times are larger at the slow corner (up to
+       0.97 ns on A_ADDR) than at the fast one; an unbuffered input register
+       beside the SRAM misses hold by about 0.2 ns at the slow corner.
+     - medium
+     - Hold is repaired at both corners in the flow (``CORNERS = slow
+       fast``) and signed off at both; section 11.3 now says so.
+     - sign-off hold at every corner; hold share check
+   * - E5
+     - 62% against the 50% utilization of the requirements.
+     - medium
+     - Not accepted: 50% is the block's target at RTL freeze; the
+       derivative's 62% is its own target (section 11.1), as the compact's
+       65% is, and the floorplan check holds it to 58 to 66%.
+     - floorplan check of the derivative
+   * - E6
+     - A clock gate driving the SRAM clock pin over 200 um would give the
+       macro a 0.31 ns slew.
+     - low
+     - The macro's clock pin has a leaf buffer of its own on its lane's
+       branch (section 11.3); no gate drives it directly.
+     - sign-off clock slew; SRAM read path in the run record
+   * - E7
+     - 790 um of clock wire has about 2 kOhm, which alone slows the far end
+       past 0.15 ns.
+     - low
+     - Derivation corrected: a 150 um cluster needs at most about 400 um
+       (70 fF, 1 kOhm) (section 11.6).
+     - sign-off clock slew and the tree's figures in the run record
+   * - E8
+     - The SRAM's fast view is characterized at -55 C, the cells' fast
+       corner at -40 C.
+     - low
+     - Stated in section 11.3: the SRAM's only fast view is used at the
+       fast corner.
+     - sign-off corners
+   * - E9
+     - The block's band is 891.18 um, not 894 um.
+     - low
+     - Corrected in section 11.4.
+     - floorplan check
+
 2 Verification plan
 ===================
 

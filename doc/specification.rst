@@ -1153,14 +1153,19 @@ the pins: after global placement each one is moved to the column of the
 data pin that drives it, just outside the SRAM's pin edge, and is legalized
 from there.
 
-The SRAM's clock pin is driven ahead of its SO registers' leaf buffers, from
-the net of the lane's clock gate, so the macro's clock arrives earlier than
-theirs and the read path gains that difference. The address, data and
-enable paths into the SRAM lose it, and they have several nanoseconds to
-spare at the slow corner. At the fast corner an early macro clock makes
-hold on the SRAM's inputs easier, not harder, since their launching
-registers are clocked later than the macro. Hold on those inputs is shown at
-the fast corner in the run record.
+The SRAM's clock pin is a sink of its lane's gated branch with a leaf
+buffer of its own, and the tree is left to balance it. The first global
+route found the macros clocked about 0.11 ns before their SO registers,
+which the read path gains, and the read path 0.60 ns positive in the flow's
+view (run record 26). The address, data and enable paths into the SRAM lose
+that difference, and they have several nanoseconds to spare at the slow
+corner. At the fast corner an early macro clock makes hold on the SRAM's
+inputs easier, not harder, since their launching registers are clocked
+later than the macro. The SRAM's input hold times are larger at the slow
+corner (up to 0.97 ns on the address) than at the fast one, so hold is
+repaired and signed off at both. The fast corner times the SRAM with its
+only fast view, characterized at -55 C, beside the cells' -40 C. Hold on
+the SRAM's inputs is shown at both corners in the run record.
 
 The address path runs from the stub input registers at the west edge,
 through the lane's address multiplexer, to the SRAM's pins. For the column
@@ -1180,7 +1185,7 @@ the block's column pitch of 302.4 um, flush with the core's west, north and
 south edges. The north row is in R0 with its pins facing south, the south
 row mirrored with its pins facing north, and lanes 2k and 2k+1 share column
 k. The rows are 336.46 um tall, so the band between them, which carries the
-lanes, is 600.94 um (347.80 to 948.74 um), where the block's is 894 um. The
+lanes, is 600.94 um (347.80 to 948.74 um), where the block's is 891.18 um. The
 notch's inner corner stands at (1,207.20, 714.42) on the core, inside the
 band's height, so the lanes' results flow east along the band straight to
 the encoders and the compaction network at that corner, and the frame store
@@ -1212,18 +1217,24 @@ block.
 The tree is planned for this placement, with the clock gates placed at their
 registers as in the compact derivative (section 10.6). The leaf size is set
 by the clock slew and by the fanout limit. Sign-off bounds the slew at a
-register's clock pin to 150 ps at the typical corner, and the plan holds it
-at the slow corner, which is slower. There a sg13g2_buf_8 reaches 150 ps at
-about 175 fF and a scan flop's clock pin takes 2.75 fF, so the slew would
-allow over 40 sinks on a leaf with 100 um of wire. The cells' fanout limit
-of 8 is checked by the sign-off on every net, clock nets included, so a
-leaf holds at most 8 sinks. Eight sinks take 22 fF, which leaves about
-150 fF of wire (about 790 um at the 0.19 fF/um of Metal2 to Metal4 with the
-kit update) within the slew bound. A cluster can then be 150 um across
-(``CTS_CLUSTER_DIAMETER``), which holds the largest frame header group
-(135 um) and the median 16-bit word group (106 um) whole, and a word group
-of 16 needs two leaves. The tree's buffers, clock power and skew are
-compared with the compact's in the run record.
+register's clock pin to 150 ps at the typical corner. The tree builder aims
+by default at a slew taken from the libraries, 84 ps at the slow corner, and
+at that aim its leaves drive 4 or 5 sinks, whatever the cluster size (1,558
+buffers in the first layout, run record 26). The slow corner is about 1.5
+times slower than the typical one (a sg13g2_buf_8 gives 0.160 ns against
+0.105 ns at 187 fF), so an aim of 150 ps at the slow corner keeps about
+100 ps at the typical one, 50 ps inside the bound
+(``CTS_ARGS -max_slew 0.150``).
+
+The fanout limit of 8 is checked by the sign-off on every net, clock nets
+included, so a leaf holds at most 8 sinks. Eight scan flop clock pins take
+22 fF. A cluster 150 um across needs at most about 400 um of wire, about
+70 fF and 1 kOhm at 0.16 fF/um and 2.5 Ohm/um for clock wires with the kit
+update, which a sg13g2_buf_4 drives within the aim. Clusters are then up to
+150 um across (``-sink_clustering_max_diameter 150``), which holds the
+largest frame header group (135 um) and the median 16-bit word group
+(106 um) whole, and a word group of 16 needs two leaves. The tree's buffers,
+clock power and skew are compared with the compact's in the run record.
 
 12 Design review
 ================
