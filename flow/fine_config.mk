@@ -27,6 +27,9 @@ export RCX_RULES              = $(abspath build/eco/kit/IHP_rcx_patterns.rules)
 # rows of the 512x16 SRAMs, 191.34 um tall
 export PIN_SRAM_HEIGHT = 191.34
 
+# The SRAM data nets stay unbuffered for their registers (specification 11.3)
+export POST_FLOORPLAN_TCL = flow/fine_floorplan.tcl
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -42,6 +45,23 @@ export POST_GLOBAL_PLACE_TCL = flow/fine_global_place.tcl
 export PRE_CTS_TCL = flow/clock_gates.tcl
 
 # Leaves of at most 8 sinks, the fanout limit that sign-off checks on clock
-# nets too, and up to 150 um across, which the slow corner's clock slew
-# allows (specification 11.6)
-export CTS_CLUSTER_DIAMETER = 150
+# nets too, up to 150 um across, and a slew aim of 150 ps at the slow corner
+# in place of the libraries' 84 ps, which held leaves to 4 or 5 sinks: about
+# 100 ps at the typical corner, where sign-off allows 150 (specification 11.6)
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 150 -max_slew 0.150
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# As at the compact derivative, sign-off's 5% derate and 1.12 times the
+# capacitance take about 0.9 ns from the flow's own view of the load-bound
+# register-file read path, which the first layout missed by 0.094 ns at
+# sign-off, so repair aims at 1.2 ns
+export SETUP_SLACK_MARGIN = 1.2
+
+# The second layout's worst path at sign-off ran through a nand4_1 and a
+# nor4_1 of an encoder, each driving about 300 um of wire with a 1.6 ns slew
+# at the slow corner, far from the flow's own view of it. A slew margin of
+# 60% bounds every net at 1.0 ns in repair, which sizes or buffers them.
+export SLEW_MARGIN = 60

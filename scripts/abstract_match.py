@@ -59,10 +59,15 @@ def def_lines(path, master):
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in ("write", "check"):
-        sys.exit("usage: abstract_match.py write|check ABSTRACT.lef FINAL.def SRAM_MASTER REFERENCE")
-    action, lef, design, master, reference = sys.argv[1:]
-    lines = lef_lines(lef) + def_lines(design, master)
+    arguments = sys.argv[1:]
+    with_macros = "--no-macros" not in arguments
+    arguments = [argument for argument in arguments if argument != "--no-macros"]
+    if len(arguments) != 5 or arguments[0] not in ("write", "check"):
+        sys.exit("usage: abstract_match.py write|check [--no-macros] ABSTRACT.lef FINAL.def SRAM_MASTER REFERENCE")
+    action, lef, design, master, reference = arguments
+    lines = lef_lines(lef)
+    if with_macros:
+        lines += def_lines(design, master)
 
     if action == "write":
         with open(reference, "w") as handle:
@@ -73,6 +78,8 @@ def main():
         return
 
     expected = [line for line in open(reference).read().splitlines() if line and not line.startswith("#")]
+    if not with_macros:
+        expected = [line for line in expected if not line.startswith("macro ")]
     missing = sorted(set(expected) - set(lines))
     extra = sorted(set(lines) - set(expected))
     for line in missing:
@@ -82,7 +89,8 @@ def main():
     if missing or extra or len(lines) != len(expected):
         print(f"ABSTRACT MISMATCH: {len(missing)} missing, {len(extra)} new against {reference}")
         sys.exit(1)
-    print(f"ABSTRACT MATCH: {len(lines)} lines of outline, pins and SRAM placement equal {reference}")
+    what = "outline, pins and SRAM placement" if with_macros else "outline and pins, SRAMs left out,"
+    print(f"ABSTRACT MATCH: {len(lines)} lines of {what} equal {reference}")
 
 
 if __name__ == "__main__":

@@ -187,6 +187,12 @@ def main():
     south_row_end = max((srams[n][0][2] for n in south), default=core[0])
     band = (max((srams[n][0][3] for n in south), default=core[1]), min((srams[n][0][1] for n in north), default=core[3]))
 
+    # A derivative with other SRAMs keeps its release's pins, on the band
+    # between rows of SRAMs PIN_SRAM_HEIGHT tall
+    if "PIN_SRAM_HEIGHT" in config:
+        height = float(config["PIN_SRAM_HEIGHT"])
+        band = (core[1] + height, core[3] - height)
+
     # Pins by side
     pins = {}
     for item in section(text, "PINS"):
