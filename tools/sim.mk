@@ -122,3 +122,41 @@ gate_sim_bad: $(DESIGN_JSON) $(FLOW_DESIGN_FILES)
 	grep -q '^BENCH PASS' $(SIM_BUILD)/counter_gate_open/workload.log
 	[ "$$(cat $(SIM_BUILD)/counter_gate_open/workload.status)" = 1 ]
 	$(call EXPECT_FAILURE,tests/cases/counter_gate_open.patch,$(SIM_BUILD)/counter_gate_open/workload.log)
+
+# -----------------------------------------------------------------------------
+# Window address of the fine-zone derivative
+# -----------------------------------------------------------------------------
+
+# The gating bench's fine_zone run on the derivative's RTL in folder $(1),
+# with log $(2); its verdict is the bench's last line
+FINE_ZONE_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FINE_DESIGN) 2>/dev/null)
+FINE_ZONE_RUN   = timeout $(SIM_TIMEOUT) $(SIM_CMD) -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) \
+  $(SIM_KIT)/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/$(FINE_SRAM).v
+
+define FINE_ZONE_SIM
+	$(FINE_ZONE_RUN) $(patsubst $(FINE_SOURCES)/%,$(1)/%,$(FINE_ZONE_FILES)) $(1)/tests/stubcomp_gating_tb.sv \
+	  --top stubcomp_gating_tb +test=fine_zone > $(2) 2>&1; echo "fine_zone: $$(tail -n 1 $(2))"
+endef
+
+# The run passes on the derivative's sources, and a window address bit
+# dropped or swapped, patched into a copy, must fail it
+FINE_ZONE_CASES = dropped_zone_bit swapped_zone_bit
+
+.PHONY: fine_zone_bad fine_zone_run
+
+fine_zone_bad: fine_zone_run $(FINE_ZONE_CASES:%=fine_zone_case_%)
+
+fine_zone_run: $(FINE_DESIGN)
+	mkdir -p $(FINE_CHECKS)
+	$(call FINE_ZONE_SIM,$(FINE_SOURCES),$(FINE_CHECKS)/fine_zone.log)
+	[ "$$(tail -n 1 $(FINE_CHECKS)/fine_zone.log)" = "BENCH PASS" ]
+
+fine_zone_case_%: $(FINE_DESIGN)
+	rm -rf $(FINE_CHECKS)/$*
+	mkdir -p $(FINE_CHECKS)/$*
+	cp -r $(FINE_SOURCES)/rtl $(FINE_SOURCES)/tests $(FINE_CHECKS)/$*/
+	patch --quiet -d $(FINE_CHECKS)/$* -p1 < tests/cases/$*.patch
+	$(call FINE_ZONE_SIM,$(FINE_CHECKS)/$*,$(FINE_CHECKS)/$*.log)
+	grep -q '^BENCH FAIL' $(FINE_CHECKS)/$*.log
+	$(call EXPECT_FAILURE,tests/cases/$*.patch,$(FINE_CHECKS)/$*.log)
