@@ -38,7 +38,7 @@ $(FINE_DESIGN): $(FINE_PATCHES) design.json $(wildcard rtl/*.sv model/*.sv tb/*.
 FINE_BANNED = $$(grep -hv '^\#' $(ECO_BANNED) | tr '\n' ' ')
 
 FINE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINE_BUILD) FLOW_VARIANT=fine SRAM=$(FINE_SRAM) \
-  FLOW_CONFIG=$(FINE_FLOW) FLOW_OUTLINE=$(FINE_FLOW) DESIGN_JSON=$(FINE_DESIGN) \
+  FLOW_CONFIG=$(FINE_FLOW) FLOW_OUTLINE=flow/outline.mk DESIGN_JSON=$(FINE_DESIGN) \
   SIGNOFF_CONFIG=$(FINE_CONFIG) SIM_BUILD=$(FINE_BUILD)/sim CHECK_BUILD=$(FINE_CHECKS) \
   SLACK_OUT=$(BUILD)/signoff_fine_slack HANDOFF=$(BUILD)/handoff_fine HANDOFF_CONFIG=$(FINE_CONFIG) \
   WORST_RUN=$(BUILD)/signoff/stubcomp_fine WORST_OUT=$(BUILD)/worst_paths_fine \
@@ -84,10 +84,10 @@ fine_check_floorplan: fine_place
 # A die widened past the slot must fail the outline
 fine_check_floorplan_bad: fine_place
 	mkdir -p $(FINE_CHECKS)
-	sed -f tests/cases/wide_die.sed $(FINE_RESULTS)/3_place.def > $(FINE_CHECKS)/wide_die.def
+	sed -f tests/cases/wide_die_fine.sed $(FINE_RESULTS)/3_place.def > $(FINE_CHECKS)/wide_die.def
 	! python3 scripts/check_floorplan.py $(FINE_CHECKS)/wide_die.def $(FINE_FLOW) $(FINE_OUTLINE) \
 	  > $(FINE_CHECKS)/wide_die.log 2>&1
-	$(call EXPECT_FAILURE,tests/cases/wide_die.sed,$(FINE_CHECKS)/wide_die.log)
+	$(call EXPECT_FAILURE,tests/cases/wide_die_fine.sed,$(FINE_CHECKS)/wide_die.log)
 
 # Pins in the block's order and at its places: the pin table, written from the
 # layout, equals doc/pin_order.rst

@@ -51,7 +51,7 @@ top      = "stubcomp_gating_tb"
 files    = ["build/fine/src/tests/stubcomp_gating_tb.sv"]
 plusargs = ["+test=tables", "+test=after_reset", "+test=port_reset_sram", "+test=counters", "+test=id",
             "+test=wrap_stub", "+test=wrap_drop", "+test=wrap_parity", "+test=wrap_strobe",
-            "+test=wrap_frame_read", "+test=wrap_frame_clear"]
+            "+test=wrap_frame_read", "+test=wrap_frame_clear", "+test=fine_zone", "+test=entry_high"]
 
 # ------------------------------------------------------------------------------
 # Goals
