@@ -72,7 +72,7 @@ scan_trace_spare_bad: $(SCAN_NETLIST)
 # placement with its checks, equivalence and early sign-off, then the own
 # simulations and the hold share on the placed design, each with its bad case
 ci: check_commands
-	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal ci-compact
+	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal ci-compact ci-fine
 
 # The open tools, the kit and the flow that the targets call; the tools
 # layer checks its own commands (check_tools)
@@ -109,11 +109,12 @@ feeds: $(FINAL_DEF)
 	git diff --quiet -- signoff/stubcomp.feeds.toml || \
 	  { echo "signoff/stubcomp.feeds.toml differs from the final layout's: commit it"; exit 1; }
 
-# Rebuilds the block, its kit-update ECO, revision B and the compact
-# derivative to GDS, runs the whole sign-off of the four levels side by side, then the own checks on
-# each final layout, writes the integration views, and prints each verdict.
+# Rebuilds the block, its kit-update ECO, revision B and the compact and
+# fine-zone derivatives to GDS, runs the whole sign-off of the five levels side
+# by side, then the own checks on each final layout, writes the integration
+# views, and prints each verdict.
 # Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS goes to every run, so give each a quarter of the threads (-j 3
+# SIGNOFF_ARGS goes to every run, so give each a fifth of the threads (-j 3
 # of 15 cores, say). Runs with --record each rewrite runs/signoff.csv at
 # their ends, so the file is compared with every level's report afterwards,
 # and a level whose rows another run overwrote records its figures again,
@@ -124,22 +125,26 @@ ECO_FINAL_DEF     = $(ECO_RESULTS)/6_final.def
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 METAL_SIGNOFF_LOG = $(BUILD)/signoff_metal.log
 COMPACT_SIGNOFF_LOG = $(BUILD)/signoff_compact.log
-LEVEL_REPORTS     = $(foreach level,stubcomp stubcomp_eco stubcomp_metal stubcomp_compact,$(BUILD)/signoff/$(level)/report.json)
+FINE_SIGNOFF_LOG  = $(BUILD)/signoff_fine.log
+LEVELS            = stubcomp stubcomp_eco stubcomp_metal stubcomp_compact stubcomp_fine
+LEVEL_REPORTS     = $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
 RECORD_RERUN      = $(BUILD)/record_rerun.txt
 
-signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_feeds
+signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_feeds fine_sources fine_gds fine_feeds
 	set -o pipefail; status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
 	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) > $(METAL_SIGNOFF_LOG) 2>&1 & metal=$$!; \
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_ARGS) > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
+	signoff run $(FINE_CONFIG) $(SIGNOFF_ARGS) > $(FINE_SIGNOFF_LOG) 2>&1 & fine=$$!; \
 	wait $$frozen || status=1; \
 	wait $$eco || status=1; \
 	wait $$metal || status=1; \
 	wait $$compact || status=1; \
-	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
+	wait $$fine || status=1; \
+	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(FINE_SIGNOFF_LOG); \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-	  echo "record of the four levels"; \
+	  echo "record of the five levels"; \
 	  if ! python3 scripts/record_check.py runs/signoff.csv $(LEVEL_REPORTS) --rerun $(RECORD_RERUN); then \
 	    while read -r level checks; do \
 	      signoff run signoff/$$level.toml --record --only $$checks --out $(BUILD)/signoff_record/$$level || status=1; \
@@ -149,6 +154,7 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_f
 	fi; \
 	echo "own checks of stubcomp"; \
 	python3 scripts/check_floorplan.py $(FINAL_DEF) flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory check_grid || status=1; \
 	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory clock_report || status=1; \
 	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -180,6 +186,7 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_f
 	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_METAL)/stubcomp.lef \
 	  ABSTRACT_DEF=$(METAL_FINAL_DEF) || status=1; \
 	echo "own checks of stubcomp_compact"; \
+	$(MAKE) --no-print-directory compact_check_grid compact_check_grid_bad || status=1; \
 	$(MAKE) --no-print-directory compact_check_floorplan COMPACT_DEF=$(COMPACT_FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory compact_pin_order COMPACT_DEF=$(COMPACT_FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory compact_hold_share || status=1; \
@@ -188,7 +195,19 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_f
 	$(MAKE) --no-print-directory compact_xsim_netlist RESET_NETLIST=$(COMPACT_FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory compact_banned_cells || status=1; \
 	$(MAKE) --no-print-directory compact_handoff || status=1; \
-	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
+	echo "own checks of stubcomp_fine"; \
+	$(MAKE) --no-print-directory fine_check_grid fine_check_grid_bad || status=1; \
+	$(MAKE) --no-print-directory fine_check_floorplan FINE_DEF=$(FINE_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory fine_pin_order FINE_DEF=$(FINE_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory fine_hold_share || status=1; \
+	$(MAKE) --no-print-directory fine_clock_report || status=1; \
+	$(MAKE) --no-print-directory fine_scan_sim SCAN_NETLIST=$(FINE_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory fine_xsim_netlist RESET_NETLIST=$(FINE_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory fine_banned_cells || status=1; \
+	$(MAKE) --no-print-directory fine_zone_bad || status=1; \
+	$(MAKE) --no-print-directory fine_handoff || status=1; \
+	$(MAKE) --no-print-directory fine_check_release fine_check_release_bad || status=1; \
+	grep -h -E '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(METAL_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(FINE_SIGNOFF_LOG); \
 	exit $$status
 
 # ------------------------------------------------------------------------------
