@@ -23,7 +23,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(COMPACT_BUILD) FLOW_VAR
 
 # Flow targets of the derivative: make compact_place, compact_gds and so on
 COMPACT_TARGETS = synth floorplan place cts global_route route gds picture picture_route picture_spares picture_congestion \
-  timing check_placed clock_report slack equiv handoff worst_paths scan_sim xsim_netlist
+  timing check_placed clock_report slack equiv handoff worst_paths path_stages scan_sim xsim_netlist
 
 .PHONY: $(COMPACT_TARGETS:%=compact_%)
 

@@ -161,3 +161,35 @@ worst_paths: $(WORST_ODB)
 	  > $(WORST_OUT)/worst_paths.rst
 	grep -h -A1 "^wns\|^tns" $(WORST_OUT)/*.log || true
 	cat $(WORST_OUT)/worst_paths.rst
+
+# The worst paths taken apart stage by stage (scripts/path_stages.tcl and .py):
+# for each stage the instance, cell and drive, fanout, load (pin plus wire),
+# input slew, wire and cell delay, the sum so far, the reach to the next
+# stage and the place, for the STAGES_COUNT worst paths of one mode, corner
+# and delay, with the sign-off's parasitics in WORST_RUN (STAGES_RUN), and
+# again with all wire capacitance raised by 10% as worst_paths does. Fails
+# where an input is missing or no path is found.
+STAGES_RUN    ?= $(WORST_RUN)
+STAGES_OUT    ?= $(WORST_OUT)/path_stages
+STAGES_MODE   ?= func
+STAGES_CORNER ?= slow
+STAGES_DELAY  ?= max
+STAGES_COUNT  ?= 1
+STAGES_NAME    = $(if $(filter max,$(STAGES_DELAY)),setup,hold)_$(STAGES_MODE)_$(STAGES_CORNER)
+
+.PHONY: path_stages
+
+path_stages: $(WORST_ODB)
+	mkdir -p $(STAGES_OUT)
+	spef=$$(ls $(STAGES_RUN)/parasitics/$(STAGES_CORNER)_*.spef) && test -n "$$spef" && \
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT \([0-9.]*\) PF/echo "*C_UNIT $$(echo "\1 * 1.10" | bc -l) PF"/e' $$spef \
+	  > $(STAGES_OUT)/$(STAGES_CORNER)_cap110.spef && \
+	for job in "$$spef $(STAGES_NAME)" "$(STAGES_OUT)/$(STAGES_CORNER)_cap110.spef $(STAGES_NAME)_cap110"; do \
+	  set -- $$job; \
+	  $(WORST_ENV) MODE=$(STAGES_MODE) CORNER=$(STAGES_CORNER) DELAY=$(STAGES_DELAY) COUNT=$(STAGES_COUNT) \
+	    SPEF_FILE=$$1 JSON_FILE=$(STAGES_OUT)/$$2.json REPORT_FILE=$(STAGES_OUT)/$$2.rpt \
+	    $(PNR_CMD) scripts/path_stages.tcl > $(STAGES_OUT)/$$2.log 2>&1 || { tail -20 $(STAGES_OUT)/$$2.log; exit 1; }; \
+	  python3 scripts/path_stages.py $(STAGES_OUT)/$$2.json --report $(STAGES_OUT)/$$2.rpt --count $(STAGES_COUNT) \
+	    --title "$$2" > $(STAGES_OUT)/$$2.rst || exit 1; \
+	done
+	cat $(STAGES_OUT)/$(STAGES_NAME).rst
