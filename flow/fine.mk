@@ -46,7 +46,7 @@ FINE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINE_BUILD) FLOW_VARIANT=f
 
 # Flow targets of the derivative: make fine_place, fine_gds and so on
 FINE_TARGETS = synth floorplan place cts global_route route gds picture picture_route picture_spares picture_congestion \
-  timing check_placed clock_report slack equiv handoff worst_paths scan_sim xsim_netlist
+  timing check_placed clock_report slack equiv handoff worst_paths path_stages scan_sim xsim_netlist
 
 .PHONY: $(FINE_TARGETS:%=fine_%)
 
