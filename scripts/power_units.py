@@ -13,6 +13,7 @@ UNITS = [
     ("code tables",        r"^u_code_tables\."),
     ("frame store",        r"^u_frame_store\."),
     ("encoders",           r"^gen_lane\[\d\]\.u_encoder\."),
+    ("SRAMs",              r"^gen_lane\[\d\]\.u_lane\.u_sram\.u_macro$"),
     ("lanes",              r"^gen_lane\[\d\]\.u_lane\."),
     ("register file",      r"^u_reg_file\."),
     ("spare cells",        r"^spare_\d+_"),
