@@ -1208,8 +1208,16 @@ The floorplan check's figure is the one reported.
 The grid is that of section 6. The SRAM grid's Metal5 straps at 30 um
 cover the taller macros over their whole height. No piece of the grid may be
 cut off from its net, which an own check of the grid stage's layout finds.
-The spare clusters are those of section 9.1, on the 200 um grid of the
-block.
+
+The spare clusters are those of section 9.1, on a grid derived again. The
+block's 200 um grid (11 columns, 7 rows) leaves out its points on the taller
+SRAMs, so cells at the band's edges and in the 53 um east of the south SRAM
+row lie up to 220 um from a cluster, beyond the ECO wire bound of 200 um.
+Nine rows of 141.5 um put a row of points just inside each edge of the band
+(365 and 932 um), and twelve columns of 180.5 um then keep every cell within
+about 160 um of a cluster (``SPARE_PITCH_X`` 185, ``SPARE_PITCH_Y`` 145, the
+largest pitches). Points on an SRAM, in a channel or in the notch are left
+out as in the block, which leaves 64 clusters.
 
 11.6 Clock tree
 ---------------

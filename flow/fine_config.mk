@@ -37,6 +37,15 @@ export POST_FLOORPLAN_TCL = flow/fine_floorplan.tcl
 # After the spare clusters, the SRAM output registers move to their data pins
 export POST_GLOBAL_PLACE_TCL = flow/fine_global_place.tcl
 
+# Spare clusters on a grid of 12 columns of 180.5 um and 9 rows of 141.5 um:
+# the block's 200 um grid leaves out the points on the taller SRAMs, and cells
+# at the band's edges and east of the south SRAMs then lie up to 220 um from a
+# cluster. Nine rows put one row of points just inside each edge of the band,
+# and twelve columns keep every cell within 160 um, inside the ECO wire bound
+# of 200 um (specification 11.5).
+export SPARE_PITCH_X = 185
+export SPARE_PITCH_Y = 145
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

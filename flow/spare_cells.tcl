@@ -27,14 +27,21 @@ set tie_high_cell  sg13g2_tiehi
 set tie_fanout     8
 set grid_pitch_um  200.0
 
+# A floorplan whose SRAMs leave wider gaps in the grid sets its largest
+# pitches across and up (SPARE_PITCH_X, SPARE_PITCH_Y) in um
+set pitch_x_um $grid_pitch_um
+set pitch_y_um $grid_pitch_um
+if {[info exists ::env(SPARE_PITCH_X)]} { set pitch_x_um [expr {double($::env(SPARE_PITCH_X))}] }
+if {[info exists ::env(SPARE_PITCH_Y)]} { set pitch_y_um [expr {double($::env(SPARE_PITCH_Y))}] }
+
 # Grid over the core
 # Points on an SRAM, in a channel between SRAMs or in the notch (all of them
 # placement blockages or macros in the database) are left out.
 set core   [$block getCoreArea]
 set width  [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
-set columns [expr {int(ceil($width / ($grid_pitch_um * $units)))}]
-set rows    [expr {int(ceil($height / ($grid_pitch_um * $units)))}]
+set columns [expr {int(ceil($width / ($pitch_x_um * $units)))}]
+set rows    [expr {int(ceil($height / ($pitch_y_um * $units)))}]
 set step_x  [expr {$width / double($columns)}]
 set step_y  [expr {$height / double($rows)}]
 
