@@ -57,6 +57,11 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 25   a9278c7     release, ECO level         +0.817    0.00      +0.072     n/a       0 (h)     49.4% of the L core
 25   a9278c7     release, revision B        +0.618    0.00      +0.072     n/a       0 (h)     49.4% of the L core
 25   a9278c7     release, compact           +0.347    0.00      +0.060     n/a       0 (h)     64.8% of the L core
+26   (j)         fine, layout 2, partial    -0.094    -0.094    +0.068     74 (c)    not run   not kept
+26   (j)         fine, layout 3, partial    -0.035    -0.035    +0.053     88 (c)    not run   not kept
+26   f7e5fa6     fine, sign-off but DRC     +0.238    0.00      +0.058     66 (c)    not run   61.6% of the L core
+26   243de95     fine, sign-off but DRC     +0.229    0.00      +0.042     61 (c)    not run   61.6% of the L core
+26   243de95     compact, grid fix          +0.523    0.00      +0.058     n/a       not run   64.8% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -73,6 +78,8 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (h) The kit deck without its extra rules, as a release run of over 10,000
     cells runs it (run records 15, 19, 22 and 25).
 (i) The flow's own timing after placement, ideal clocks.
+(j) The working tree between commits 6f36c62 and f7e5fa6, with the
+    settings that run record 26 gives for the layout.
 
 Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
@@ -106,3 +113,9 @@ timed with the kit update's extraction rules. Run 24 signed off the four
 levels of release 1.3 from one clean checkout, with the three levels of
 release 1.2 built to the same final DEFs as in run 21, and run 25 passed
 their release runs; commit a9278c7 is release 1.3.
+
+Run 26 is the fine-zone derivative, ``stubcomp_fine``, in the working
+build: its second and third layouts failed setup in their partial
+sign-offs, the fourth met it with the repair's slew margin, and the fifth,
+with the derived spare grid, has the settings of release 1.4. Its last
+row is the compact derivative rebuilt with the grid script's row fix.
