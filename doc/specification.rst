@@ -1148,16 +1148,18 @@ behind the same wrapper with a 10-bit address. At the slow corner the read
 takes 7.12 ns from clock to data, against 6.25 ns for the 512x16. With
 8.333 ns, 250 ps of uncertainty and the 5% derate, a path may take
 (8.333 - 0.25) / 1.05 = 7.70 ns, so 0.58 ns remain for the wire from the
-data pins to the SO registers and their setup. The SO registers stand at
-the pins: after global placement each one is moved to the column of the
+data pins to the SO registers and their setup. At the pins' real load the
+read takes about 7.16 ns and the scan flop's setup about 0.33 ns, which
+leaves about 0.2 ns before any clock skew. The SO registers stand at the
+pins: after global placement each one is moved to the column of the
 data pin that drives it, just outside the SRAM's pin edge, and is legalized
 from there.
 
 The SRAM's clock pin is a sink of its lane's gated branch with a leaf
-buffer of its own, and the tree is left to balance it. The first global
-route found the macros clocked about 0.11 ns before their SO registers,
-which the read path gains, and the read path 0.60 ns positive in the flow's
-view (run record 26). The address, data and enable paths into the SRAM lose
+buffer of its own, and the tree is left to balance it. In the final layout
+the macros' clocks arrive 0.49 ns before the mean of the flops at the slow
+corner, which the read path gains, and the read path keeps +0.66 ns at
+sign-off (run record 26). The address, data and enable paths into the SRAM lose
 that difference, and they have several nanoseconds to spare at the slow
 corner. At the fast corner an early macro clock makes hold on the SRAM's
 inputs easier, not harder, since their launching registers are clocked
