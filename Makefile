@@ -114,8 +114,8 @@ feeds: $(FINAL_DEF)
 # by side, then the own checks on each final layout, writes the integration
 # views, and prints each verdict.
 # Every check runs, and the target fails at the end if any of them failed.
-# SIGNOFF_ARGS goes to every run, so give each a fifth of the threads (-j 3
-# of 15 cores, say). Runs with --record each rewrite runs/signoff.csv at
+# SIGNOFF_ARGS goes to every run, so give each two threads (-j 2): five runs
+# at three threads each ran out of 47 GB of memory. Runs with --record each rewrite runs/signoff.csv at
 # their ends, so the file is compared with every level's report afterwards,
 # and a level whose rows another run overwrote records its figures again,
 # one level at a time.

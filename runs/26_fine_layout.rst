@@ -46,7 +46,7 @@ TopMetal1 offset, so the supply pins equal the block's::
 The synthesis gave 37,076 cells (revision B at the same settings 36,959;
 one more address flop in each lane and in the register file), 552,866 um2
 of cells and 637,390 um2 of SRAMs. The floorplan check passed on the placed
-design at 60.7% and on the final one at 61.6% of the L-shaped core
+design at 60.7% and on the final one at 61.8% of the L-shaped core
 (2,205,995 um2), against the target of about 62%. The fifth layout's
 placement is shown below, left, beside release 1.2's (run 21's build),
 each drawn by ``flow/picture.tcl`` from its placed DEF to the same width.
