@@ -62,6 +62,12 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 26   f7e5fa6     fine, sign-off but DRC     +0.238    0.00      +0.058     66 (c)    not run   61.6% of the L core
 26   243de95     fine, sign-off but DRC     +0.229    0.00      +0.042     61 (c)    not run   61.6% of the L core
 26   243de95     compact, grid fix          +0.523    0.00      +0.058     n/a       not run   64.8% of the L core
+27   0c57bcb     GDS, whole sign-off        +1.170    0.00      +0.062     n/a       0 (d)     49.3% of the L core
+27   0c57bcb     ECO, whole sign-off        +0.817    0.00      +0.072     n/a       0 (d)     49.4% of the L core
+27   0c57bcb     revision B, killed (k)     n/a       n/a       n/a        n/a       not run   49.4% of the L core
+27   0c57bcb     compact, whole sign-off    +0.523    0.00      +0.058     n/a       0 (d)     64.8% of the L core
+27   0c57bcb     fine, whole sign-off       +0.229    0.00      +0.042     n/a       0 (d)     61.8% of the L core
+28   0c57bcb     all five, stopped (l)      n/a       n/a       n/a        n/a       open (l)  as run 27
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -80,6 +86,11 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (i) The flow's own timing after placement, ideal clocks.
 (j) The working tree between commits 6f36c62 and f7e5fa6, with the
     settings that run record 26 gives for the layout.
+(k) Stopped by the machine's out-of-memory killer before its slack
+    figures were written (run record 27).
+(l) Both derivatives signed off; at the other three levels every check but
+    the DRC deck's extra rules passed before the run was stopped (run
+    record 28).
 
 Runs 12 and 13 and the second rows of runs 14 and 15 are of the ECO level,
 ``stubcomp_eco``, whose slack is timed with the kit update's extraction
@@ -119,3 +130,9 @@ build: its second and third layouts failed setup in their partial
 sign-offs, the fourth met it with the repair's slew margin, and the fifth,
 with the derived spare grid, has the settings of release 1.4. Its last
 row is the compact derivative rebuilt with the grid script's row fix.
+
+Runs 27 and 28 are the sign-offs of release 1.4's commit 0c57bcb from clean
+checkouts. Run 27 signed off four levels and lost revision B's run to the
+out-of-memory killer; run 28, at two threads a level, was stopped with the
+extra DRC rules of three levels still running. Release 1.4 is not yet
+signed off as a whole.

@@ -16,19 +16,19 @@ stubcomp,timed_endpoints,25511
 stubcomp,wire_length_um,2.5723e+06
 stubcomp_compact,bench_frame_latency_cycles,11
 stubcomp_compact,bench_stubs_per_crossing,24
-stubcomp_compact,cell_area_um2,721580
-stubcomp_compact,core_area_um2,1.86454e+06
+stubcomp_compact,cell_area_um2,721442
+stubcomp_compact,core_area_um2,1.8252e+06
 stubcomp_compact,die_area_um2,2.29566e+06
 stubcomp_compact,excepted_endpoints,186
 stubcomp_compact,exceptions,10
-stubcomp_compact,hold_slack_ns,0.060388
+stubcomp_compact,hold_slack_ns,0.058368
 stubcomp_compact,max_delays_ns,12
 stubcomp_compact,period_ns,8.333
-stubcomp_compact,power_mw,23.035
-stubcomp_compact,setup_slack_ns,0.346502
+stubcomp_compact,power_mw,22.9914
+stubcomp_compact,setup_slack_ns,0.522841
 stubcomp_compact,synth_cells,36959
 stubcomp_compact,timed_endpoints,25511
-stubcomp_compact,wire_length_um,2.55155e+06
+stubcomp_compact,wire_length_um,2.54674e+06
 stubcomp_eco,bench_frame_latency_cycles,11
 stubcomp_eco,bench_stubs_per_crossing,24
 stubcomp_eco,cell_area_um2,727462
@@ -44,6 +44,21 @@ stubcomp_eco,setup_slack_ns,0.816549
 stubcomp_eco,synth_cells,37149
 stubcomp_eco,timed_endpoints,25511
 stubcomp_eco,wire_length_um,2.57576e+06
+stubcomp_fine,bench_frame_latency_cycles,11
+stubcomp_fine,bench_stubs_per_crossing,24
+stubcomp_fine,cell_area_um2,726132
+stubcomp_fine,core_area_um2,2.75888e+06
+stubcomp_fine,die_area_um2,2.83413e+06
+stubcomp_fine,excepted_endpoints,186
+stubcomp_fine,exceptions,10
+stubcomp_fine,hold_slack_ns,0.041634
+stubcomp_fine,max_delays_ns,12
+stubcomp_fine,period_ns,8.333
+stubcomp_fine,power_mw,20.0929
+stubcomp_fine,setup_slack_ns,0.229117
+stubcomp_fine,synth_cells,37076
+stubcomp_fine,timed_endpoints,25565
+stubcomp_fine,wire_length_um,2.66815e+06
 stubcomp_metal,bench_frame_latency_cycles,11
 stubcomp_metal,bench_stubs_per_crossing,24
 stubcomp_metal,cell_area_um2,727462

@@ -21,9 +21,11 @@ port, clocks and scan on the south edge. The 50 spare-cell clusters are
 drawn alone in [runs/20_spares_revision_b.rst](runs/20_spares_revision_b.rst).
 The kit-update ECO's layout differs from it only in the ECO's swapped and
 added cells and their wires, and revision B's only in metal and vias. The
-compact derivative of release 1.3 is drawn beside release 1.2's in
-[runs/24_signoff.rst](runs/24_signoff.rst), from the working build of run
-23, whose final DEF equals run 24's (commit a9278c7).
+compact derivative is drawn beside release 1.2's in
+[runs/24_signoff.rst](runs/24_signoff.rst), and the fine-zone derivative of
+release 1.4, on the block's outline with its taller SRAMs, in
+[runs/26_fine_layout.rst](runs/26_fine_layout.rst), from the working build
+of run 26, whose final DEF equals run 27's.
 
 ## Releases
 
@@ -41,6 +43,15 @@ revision B's function laid out with the kit update from synthesis on, in a
 bounding box 19% smaller at about 65% utilization (specification, section
 10). The derivative's targets, a bounding box of at most 2,300,000 um2 for
 the chip's smaller slot and the power goal of release 1.1, are its own.
+Release 1.4 keeps the four levels and adds the fine-zone derivative
+`stubcomp_fine`: revision B with 1,024 window entries per lane, addressed
+by zones of two half-strips, in eight 1024x16 SRAMs, laid out with the kit
+update from synthesis on in the block's outline with the block's pins, so
+that it drops into the chip's slot of release 1.2 (specification, section
+11). SRAM_ADDR's lane field moves up a bit and ID reads 0x5C23. The compact
+derivative's grid script now removes the channel rows that no strap of
+their net reaches, so its grid stage leaves no piece cut off from its net;
+its layout changed with it and it was signed off again.
 
 | Release | Commit | Sign-off | Power, `stubcomp` / `stubcomp_eco` / `stubcomp_metal` |
 |---|---|---|---|
@@ -48,32 +59,45 @@ the chip's smaller slot and the power goal of release 1.1, are its own.
 | 1.1 | 8122726 | runs 17, 18 and 19 ([17](runs/17_signoff.rst), [18](runs/18_signoff.rst), [19](runs/19_release.rst)) | 23.25 / 23.46 mW |
 | 1.2 and revision B | dbaa890 | runs 21 and 22 ([21](runs/21_signoff.rst), [22](runs/22_release.rst)) | 22.99 / 23.19 / 23.20 mW |
 | 1.3, with `stubcomp_compact` | a9278c7 | runs 24 and 25 ([24](runs/24_signoff.rst), [25](runs/25_release.rst)) | 22.99 / 23.19 / 23.20 mW, `stubcomp_compact` 23.04 mW |
+| 1.4, with `stubcomp_fine` (not yet signed off as a whole) | 0c57bcb | runs 27 and 28 ([27](runs/27_signoff.rst), [28](runs/28_signoff.rst)); release runs not made | 22.99 / 23.19 / 23.20 mW, `stubcomp_compact` 22.99 mW, `stubcomp_fine` 20.09 mW |
 
-At each commit `make signoff` from a clean checkout printed SIGNOFF PASS
-for every level, and `signoff run --release` then passed on each. The
+At each commit up to release 1.3 `make signoff` from a clean checkout
+printed SIGNOFF PASS for every level, and `signoff run --release` then
+passed on each; release 1.4 is open (below). The
 records of a release are in the commits after it. An older release rebuilds
 from its own commit in a working tree of its own, beside this one, and
 without `--record`, so that its own recorded figures are the ones compared:
 
-    git worktree add ../stubcomp-1.2 dbaa890 && cd ../stubcomp-1.2
-    make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 4"
+    git worktree add ../stubcomp-1.3 a9278c7 && cd ../stubcomp-1.3
+    make signoff NUM_CORES=4 SIGNOFF_ARGS="-j 3"
 
-Release 1.2 has three levels. Releases 1.1 (8122726) and 1.0 (6d4d5c7)
+Release 1.3 has four levels; its compact derivative rebuilds there with
+release 1.3's grid script and layout. Release 1.2 (dbaa890) has three
+levels. Releases 1.1 (8122726) and 1.0 (6d4d5c7)
 rebuild the same way, each with two levels; at release 1.0's commit the
 outline is sized from the synthesis report, which gives release 1.0's
-outline for its RTL. At release 1.3's commit the three levels of release 1.2
-build the same final DEFs, byte for byte, as run 21 did at dbaa890 (run 24),
-so release 1.2's layouts also rebuild from release 1.3.
+outline for its RTL. At release 1.3's and 1.4's commits the three levels of
+release 1.2 build the same final DEFs, byte for byte, as run 21 did at
+dbaa890 (runs 24 and 27), so release 1.2's layouts also rebuild from
+release 1.4.
 
 ## Status
 
-**Release 1.3 is commit a9278c7.** All four levels are **signed off** there
-(run 24, one `make signoff` from a clean checkout, SIGNOFF PASS at each
-level, the kit's DRC deck with its extra rules run to the end), and the
-release runs of all four passed (run 25). The figures below come from run
-24. At that commit the block, its kit-update ECO and revision B built the
-same final DEFs, byte for byte, as at release 1.2 (run 21), so their
-figures are release 1.2's.
+**Release 1.4 is commit 0c57bcb, not yet signed off as a whole.** Its
+first `make signoff` from a clean checkout (run 27) gave SIGNOFF PASS for
+`stubcomp`, `stubcomp_eco`, `stubcomp_compact` and `stubcomp_fine`, with the
+kit's DRC deck and its extra rules run to the end, and every own check of
+the five levels passed; revision B's sign-off (`stubcomp_metal`) was killed
+by the machine's out-of-memory killer without a verdict, so that run failed.
+The second (run 28, two threads a level) signed off both derivatives again
+and passed every check but the DRC deck's extra rules at the other three
+levels, revision B included, and was stopped with those still running;
+the release runs were not made. Release 1.3
+(a9278c7) stays the last release signed off at every level. The figures
+below come from run 27 for the four levels it signed off, and from run 28's
+checks for revision B. At release 1.4's commit the block, its kit-update
+ECO and revision B built the same final DEFs, byte for byte, as at release
+1.2 (run 21), so their figures are release 1.2's.
 
 - `stubcomp`, the block: RTL of release 1.1, unchanged, with the spare
   cells added by the flow after global placement (`flow/spare_cells.tcl`,
@@ -88,54 +112,66 @@ figures are release 1.2's.
   frozen check held its base layers to the kit-update ECO's layout.
 - `stubcomp_compact`, the compact derivative: revision B's patched RTL
   synthesized with the kit update's banned cells barred and laid out as
-  the flow variant `compact` (`flow/compact.mk`, `flow/compact_config.mk`)
-  in a 1.92:1 outline of 2,295,655 um2 with the block's notch, the SRAMs at
-  a pitch of 285.12 um, clock gates placed at their registers and the tree's
-  sink clusters set from the gated groups (run 23).
+  the flow variant `compact` in a 1.92:1 outline of 2,295,655 um2 with the
+  block's notch (run 23). In release 1.4 its grid stage removes 361 channel
+  rows that no strap of their net reaches (run 26), which moved its cells
+  and changed its figures.
+- `stubcomp_fine`, the fine-zone derivative: revision B's copies with the
+  derivative's own patch (`eco/fine.patch`: 1,024 window entries, zone from
+  position bits 7:1, SRAM_ADDR's lane in bits 12:10, ID 0x5C23, and the
+  benches' fine_zone and entry_high runs), eight 1024x16 SRAMs in the
+  block's two rows, the SO registers at their data pins, the tree's leaf
+  slew aimed at 150 ps, a spare grid of 12 x 9, as the flow variant `fine`
+  (`flow/fine.mk`, `flow/fine_config.mk`) in the block's outline and pins
+  (run 26).
 
 The targets below are the locked limits, the same for every level, and the
 power goal of release 1.1, which every sign-off configuration carries. The
-derivative adds its own bounding-box goal, and its utilization target is
-about 65% (specification, section 10.1).
+compact derivative adds its bounding-box goal, and the derivatives'
+utilization targets are their own (specification, sections 10.1 and 11.1).
 
-| Target | Limit | stubcomp 1.2 | stubcomp_eco 1.2 | stubcomp_metal (revision B) | stubcomp_compact 1.3 |
-|---|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +1.170 ns, TNS 0 | +0.817 ns, TNS 0 | +0.618 ns, TNS 0 | +0.347 ns, TNS 0 |
-| Hold, fast corner | >= 0 | +0.062 ns | +0.072 ns | +0.072 ns | +0.060 ns |
-| Power, `workload` run, typical corner (goal of release 1.1) | at most 25.5 mW | 22.99 mW | 23.19 mW | 23.20 mW | 23.04 mW |
-| Port registers near the mean arrival | within 300 ps | 0.063 ns (slow, 163 clk port registers) | 0.068 ns | 0.072 ns | 0.089 ns |
-| Full scan, clock gate per lane | every flop | 9 chains, 5,375 flops, shift simulation passes; 138 gates open in shift; 50 unused spare flops on no chain | the same | the same | 9 chains, 5,375 flops, shift passes; 39 unused spare flops on no chain |
-| Throughput | 24 stubs per crossing | 24 (bench `workload`) | 24 | 24 | 24 |
-| First frame word after last stub | <= 14 cycles | 11 | 11 | 11 | 11 |
-| Cells | about 33,000 (estimate) | 37,149 synthesized with NUM_TABLES = 2 | the same netlist | 36,969 (patched RTL) | 36,959 (patched RTL, banned cells barred) |
-| Outline | 2,834,200 um2 at most; the derivative 2,300,000 um2, 1.5:1 to 2.0:1, notch 968.64 x 570.78 um | 2185.92 x 1296.54 um, release 1.0's | the same | the same | 2101.44 x 1092.42 um, 2,295,655 um2, 1.92:1, the same notch |
-| Utilization | 50%; the derivative about 65% | 49.3% of the L-shaped core | 49.4% | 49.4% | 64.8% of the L-shaped core (1,673,548 um2) |
-| Signal layers | Metal1 to Metal5 | nothing above Metal5 | nothing above Metal5 | nothing above Metal5 | nothing above Metal5 |
-| Static IR drop | 3% per rail | 0.057% (VDD), 0.055% (VSS) | 0.058% (VDD), 0.057% (VSS) | 0.058% (VDD), 0.057% (VSS) | 0.061% (VDD), 0.060% (VSS) |
-| Hold buffers | < 8% of cell area | 0.64% | 0.63% | 0.63% | 0.59% |
-| DRC, LVS | clean, no waiver | kit deck with extra rules clean; LVS clean | the same | the same | the same |
-| Kit update | no banned cell, all targets | banned cells present (released kit) | none; outline, pins and placement kept | none; base layers of the kit-update ECO kept | none, from synthesis on; raised capacitance in the router's RC and extraction |
+| Target | Limit | stubcomp 1.2 | stubcomp_eco 1.2 | stubcomp_metal (revision B) | stubcomp_compact 1.4 | stubcomp_fine 1.4 |
+|---|---|---|---|---|---|---|
+| Core clock, setup at the slow corner (1.08 V, 125 C) | 120 MHz, WNS >= 0 | +1.170 ns, TNS 0 | +0.817 ns, TNS 0 | +0.618 ns, TNS 0 | +0.523 ns, TNS 0 | +0.229 ns, TNS 0 |
+| Hold, fast corner | >= 0 | +0.062 ns | +0.072 ns | +0.072 ns | +0.058 ns | +0.042 ns |
+| Power, `workload` run, typical corner (goal of release 1.1) | at most 25.5 mW | 22.99 mW | 23.19 mW | 23.20 mW | 22.99 mW | 20.09 mW |
+| Port registers near the mean arrival | within 300 ps | 0.063 ns (slow, 163 clk port registers) | 0.068 ns | 0.072 ns | 0.097 ns | 0.163 ns |
+| Full scan, clock gate per lane | every flop | 9 chains, 5,375 flops, shift simulation passes; 138 gates open in shift; 50 unused spare flops on no chain | the same | the same | 9 chains, 5,375 flops, shift passes; 39 unused spare flops | 9 chains, 5,384 flops, shift passes; 64 unused spare flops |
+| Throughput | 24 stubs per crossing | 24 (bench `workload`) | 24 | 24 | 24 | 24 |
+| First frame word after last stub | <= 14 cycles | 11 | 11 | 11 | 11 | 11 |
+| Cells | about 33,000 (estimate) | 37,149 synthesized with NUM_TABLES = 2 | the same netlist | 36,969 (patched RTL) | 36,959 (patched RTL, banned cells barred) | 37,076 (patched RTL, banned cells barred) |
+| Outline | 2,834,200 um2 at most; the compact 2,300,000 um2, 1.5:1 to 2.0:1, notch 968.64 x 570.78 um | 2185.92 x 1296.54 um, release 1.0's | the same | the same | 2101.44 x 1092.42 um, 2,295,655 um2, 1.92:1, the same notch | the block's; abstract's outline and pins equal release 1.0's |
+| Utilization | 50%; the compact about 65%, the fine-zone derivative about 62% | 49.3% of the L-shaped core | 49.4% | 49.4% | 64.8% of the L-shaped core (1,673,548 um2) | 61.8% of the L-shaped core (2,205,995 um2) |
+| Signal layers | Metal1 to Metal5 | nothing above Metal5 | nothing above Metal5 | nothing above Metal5 | nothing above Metal5 | nothing above Metal5 |
+| Static IR drop | 3% per rail | 0.057% (VDD), 0.055% (VSS) | 0.058% (VDD), 0.057% (VSS) | 0.058% (VDD), 0.057% (VSS) | 0.062% (VDD), 0.057% (VSS) | 0.052% (VDD), 0.057% (VSS) |
+| Hold buffers | < 8% of cell area | 0.64% | 0.63% | 0.63% | 0.64% | 0.67% |
+| DRC, LVS | clean, no waiver | kit deck with extra rules clean; LVS clean | the same | the same | the same | the same |
+| Kit update | no banned cell, all targets | banned cells present (released kit) | none; outline, pins and placement kept | none; base layers of the kit-update ECO kept | none, from synthesis on; raised capacitance in the router's RC and extraction | the same as the compact |
 
 Closed: the specification with the clock gates, the power budget, the spare
-cells, revision B and the compact derivative, the interface with revision
-B's registers, and the design review record with the findings of releases
-1.1 (G1 to G15), 1.2 (S1 to S11) and 1.3 (D1 to D7); the RTL at full size with NUM_TABLES set and its clock gates;
-the reference model and the 12-run bench, locked as in release 1.0 (all
-pass, coverage 100% of lines and branches, mutants within their bars); the
-extra bench of release 1.1 (`tests/stubcomp_gating_tb.sv`, four runs) and
-the gate watch (`make gate_sim`); revision B's patched copies of the model
-and benches, with seven more runs that drive each counter across its wrap
-and read the ID; the constraints of both modes; the flow from synthesis to
-GDS with scan, spare cells, clock tree through the gates, routing, antenna
-repair and fill; the kit-update ECO and revision B as stages of make; the
-compact derivative from synthesis to GDS with its own floorplan, pin table
-(`doc/pin_order_compact.rst`, the block's order along each edge), grid
-offsets, clock tree settings and spare grid; the whole sign-off of the four
-levels and their own checks (run 24) and the release runs (run 25); the
-integration views of the four levels (`make handoff`, `make handoff_eco`,
-`make handoff_metal`, `make compact_handoff`,
-[doc/integration.rst](doc/integration.rst)); the outline, pins and SRAM
-placement of the first three equal release 1.0's (`make check_release`).
+cells, revision B and both derivatives, the interface with revision B's and
+the fine-zone derivative's registers, and the design review record with the
+findings of releases 1.1 (G1 to G15), 1.2 (S1 to S11), 1.3 (D1 to D7) and
+1.4 (E1 to E9); the RTL at full size with NUM_TABLES set and its clock
+gates; the reference model and the 12-run bench, locked as in release 1.0
+(all pass, coverage 100% of lines and branches, mutants within their bars);
+the extra bench of release 1.1 (`tests/stubcomp_gating_tb.sv`, four runs)
+and the gate watch (`make gate_sim`); revision B's patched copies of the
+model and benches, with seven more runs that drive each counter across its
+wrap and read the ID; the fine-zone derivative's patched copies, whose
+frame decoder reads the seventh position bit by the twin rule, and two more
+runs (`fine_zone`, `entry_high`), with failing cases of a dropped and a
+swapped window address bit (`make fine_zone_bad`); the constraints of both
+modes; the flow from synthesis to GDS with scan, spare cells, clock tree
+through the gates, routing, antenna repair and fill; the kit-update ECO and
+revision B as stages of make; both derivatives from synthesis to GDS; the
+grid check on the grid stage's layout at the block and both derivatives
+(`make check_grid`, `scripts/check_grid.py`); the own checks of the five
+levels (run 27);
+the integration views of the five levels ([doc/integration.rst](doc/integration.rst));
+the outline, pins and SRAM placement of the first three equal release 1.0's
+(`make check_release`), and the fine-zone derivative's outline and pins
+(`make fine_check_release`).
 
 Open, and left as they are at the release: the block's density is left to
 the chip for the rules that count the notch or the block's Activ (every
@@ -147,49 +183,59 @@ cells at two tables). Revision B changes Metal1 to Metal5 and Via1 to Via4;
 only TopVia1 and TopMetal1 are held, since the router takes the upper
 layers for the changed nets and no way tried kept it off them (run 20).
 The clock tree of the first three levels keeps release 1.1's plan, with
-1,193 buffers on this placement against 905 in release 1.0 (run 20); the
-derivative's own plan gave 1,196 on its smaller core, where the first
-attempt with the tree builder's default clusters gave 1,526 (run 23).
+1,193 buffers on this placement against 905 in release 1.0 (run 20), and
+the compact's keeps its plan of release 1.3 (leaves at the libraries' slew
+aim); the fine-zone derivative's leaves of 8 at a 150 ps aim took 1,155
+buffers and 1.06 mW less clock power than the compact's (run 26).
 
 Known weaknesses: the sign-off's mutant draw leaves mutant 93 (an event
 counter's gate held open, which only costs power) a survivor at every level,
 because a bench that the sign-off runs may use the ports alone; the gate
 watch, an own check outside the sign-off, catches it (`make gate_sim_bad`). At
-the release runs of revision B and of the derivative the locked bench's
-copy alone also leaves mutant 9 of their draw (a write to any counter clears
-PARITY_COUNT), which the gating bench catches; the locked bench takes no new
-test (runs 22 and 25).
-`scan_en` to the gates' test enables is not timed in either mode (design
-review G12). The ECO's repair reads its own extraction with the sign-off's
-corner factors (1.12 and 0.88), not the sign-off's corner parasitics. The
-density script matched the deck's figures on the windows compared, not on
-every window. The timing models leave out the constraints' `-through` and
-`-to` exceptions, and the shift mode is not modelled. The revision B bench
-times its accesses from the ports alone: the cycle of a wrap is found by
-probing, a clear in the wrap's cycle gives the same count whether the
-counter wraps or saturates (the read case tells them apart), and the extra
-runs count only in the sign-off's coverage and mutants. The mapping of
-revision B rests on simulation of the register cones; the sign-off's
-equivalence check proves the result. The frozen check of revision B counts one
-added cell (`cells_added 1`, runs 20, 21 and 24) that the layout did not
-add: the check's own dumps list the same 332,405 instances in the same
-places, and the count matches one instance, `spare_07_tiehi`, which has
-no pin connected in the kit-update ECO's netlist and is connected in
-revision B's, where it gives a constant one (run 24). The derivative's setup margin
-(+0.347 ns) is the smallest of the four levels: its code-table read path is
-set by wire load, and the flow's repair aims 1.2 ns above zero in its own
-view to cover the sign-off's derate and corner capacitance (run 23). The
-sign-off command's `utilisation_pct` of the derivative (58.1%) takes the
-core's height from its rows, which stop beside the north SRAMs; the
-project's floorplan check measures the L-shaped core (64.8%). Its global
-routing left 322 congested edges, none short of tracks, which the detailed
-router cleared (run 23). Its grid has six pieces cut off from the rest of their net, in
-the channels between SRAMs (one of VSS between the south SRAMs of columns 0
-and 1, five of VDD between columns 1 and 2 and between 2 and 3): rails of
-rows that hold no cell and TopMetal1 strap pieces, each of them a supply pin
-that the chip's TopMetal2 can feed. They carry no current, the sign-off's
-grid check accepts them since each has a port, and they are left as they
-are; they are seen only as warnings of the power grid stage (PSM-9098).
+the release runs of revision B and of the compact derivative the locked
+bench's copy alone also leaves mutant 9 of their draw (a write to any
+counter clears PARITY_COUNT), which the gating bench catches; the locked
+bench takes no new test (runs 22 and 25). `scan_en` to the gates' test
+enables is not timed in either mode (design review G12). The ECO's repair
+reads its own extraction with the sign-off's corner factors (1.12 and
+0.88), not the sign-off's corner parasitics. The density script matched the
+deck's figures on the windows compared, not on every window. The timing
+models leave out the constraints' `-through` and `-to` exceptions, and the
+shift mode is not modelled. The revision B bench times its accesses from
+the ports alone: the cycle of a wrap is found by probing, a clear in the
+wrap's cycle gives the same count whether the counter wraps or saturates
+(the read case tells them apart), and the extra runs count only in the
+sign-off's coverage and mutants. The mapping of revision B rests on
+simulation of the register cones; the sign-off's equivalence check proves
+the result. The frozen check of revision B counts one added cell
+(`cells_added 1`, runs 20, 21, 24 and 28) that the layout did not add: the
+count matches one instance, `spare_07_tiehi`, which has no pin connected in
+the kit-update ECO's netlist and is connected in revision B's (run 24).
+The gating bench drives the core reset only from its first falling clock
+edge, so in the simulator's four states the block's assertions fail at the
+first rising edges while its checks pass; the sign-off runs it in two
+states, and `make fine_zone_bad` reads the bench's verdict line. The
+fine-zone derivative's worst setup path (the sequencer's tag to an
+encoder's lookup, +0.229 ns) would miss by 0.187 ns with a further
+10% on wire capacitance, the thinnest margin of the five levels; its
+lookup's minimum-size gates drive up to 320 um of wire, and neither the
+placement nor the RTL change that would shorten it was made (run 26,
+section 5). The flow's own view of that path is about 0.7 ns kinder than
+sign-off's. The sign-off's power figure gives the derivative's SRAMs
+0.01 mW over the workload run; at one read per lane and cycle their
+Liberty read energy gives about 25.4 mW, an estimate the integration notes
+give the chip, and the gap at the run's own activity was not analysed
+(design review E1). Software of release 1.2 that loads the window tables
+on the fine-zone derivative writes wrong lanes without error; it must read
+ID first (design review E3). The derivatives' run records 23 and 26 were
+written after their layouts were routed; each layout was judged at global
+route from the router's summary before detailed routing. The sign-off
+command's `utilisation_pct` takes the core's height from its rows
+(compact 58.1%, fine-zone 49.4%), where the project's floorplan check
+measures the L-shaped core. Run record 24 said that six pieces of the
+compact's grid were left in release 1.3's layout; the grid check finds
+none in it, since the grid tool rebuilt the grid after its warnings (run
+26, section 8).
 
 ## Build and test
 
@@ -208,26 +254,33 @@ the scan trace's failing case of a spare flop in use; then the ECO's part (`make
 of `stubcomp_eco` on the placed DEF, and the banned-cell check failing on it;
 then revision B's part (`make ci-metal`): its patched sources and their
 synthesis, the early sign-off of `stubcomp_metal` on that netlist, and the
-locked bench's copy on the patched RTL; and last the compact derivative's
-part (`make ci-compact`): its synthesis and placement, its floorplan check
-(outline, aspect, notch and utilization) and pin-order check, each with its
-failing case, equivalence of its placed netlist with revision B's RTL, its
-early sign-off on the placed DEF and the banned-cell check on it. It takes
-about six and a half minutes (6 min 28 s on a clean checkout of a9278c7),
-the gate watch (`make gate_sim`) and its failing case among the own
-simulations. `make signoff` rebuilds the block, its kit-update ECO,
-revision B and the compact derivative to GDS, runs the whole sign-off of
-the four levels side by side, the own checks on each final layout and the
-integration views of each, and prints each verdict (1 hour and 58 minutes in run 24,
+locked bench's copy on the patched RTL; then the compact derivative's
+part (`make ci-compact`): its synthesis and placement, its grid check,
+floorplan check (outline, aspect, notch and utilization) and pin-order
+check, each with its failing case, equivalence of its placed netlist with
+revision B's RTL, its early sign-off on the placed DEF and the banned-cell
+check on it; and last the fine-zone derivative's part (`make ci-fine`):
+the same on its own sources and settings, with the block's outline and
+release 1.0's pin table. The block's part also runs the grid check with its
+failing case. It takes about seven minutes (6 min 57 s on a clean checkout
+of d8a8d3e), the gate watch (`make gate_sim`) and its failing case among
+the own simulations. `make signoff` rebuilds the block, its kit-update ECO,
+revision B and both derivatives to GDS, runs the whole sign-off of the five
+levels side by side, the own checks on each final layout and the
+integration views of each, and prints each verdict (1 hour and 50 minutes
+in run 27, out of memory at three threads a level; run 28 at two threads
+had not ended after 2 hours and 20 minutes,
 most of it the kit's DRC deck, whose latch-up rules run on one core); give
-it `SIGNOFF_ARGS="--record -j 3"`, since the options go to every run. With
+it `SIGNOFF_ARGS="--record -j 2"`, since the options go to every run and
+five runs at three threads each ran out of the machine's 47 GB (run 27). With
 `--record` it then compares every recorded figure of each level with
 `runs/signoff.csv` (`scripts/record_check.py`), and records again, one
 level at a time, a level whose rows another run overwrote. The release runs
 are then `signoff run signoff/<level>.toml --release` for `stubcomp`,
-`stubcomp_eco`, `stubcomp_metal` and `stubcomp_compact`, on the build that
-`make signoff` left; they compare the figures with `runs/signoff.csv` and
-leave out the deck's extra rules (run 25). The flow targets must not be
+`stubcomp_eco`, `stubcomp_metal`, `stubcomp_compact` and `stubcomp_fine`,
+on the build that `make signoff` left; they compare the figures with
+`runs/signoff.csv` and leave out the deck's extra rules (run 25 for release
+1.3). The flow targets must not be
 called with `make -j`, which lets the stages of the stock flow overlap.
 Other targets:
 
@@ -262,6 +315,13 @@ Other targets:
 | `make compact_check_floorplan`, `make compact_check_floorplan_bad` | the derivative's floorplan check with its outline bounds (`COMPACT_DEF`, the placed DEF by default), and its failing case |
 | `make compact_pin_order`, `make compact_pin_order_bad` | the derivative's pin table against `doc/pin_order_compact.rst` and its order along each edge against `doc/pin_order.rst`, and the failing case |
 | `make compact_clock_report`, `make compact_hold_share`, `make compact_banned_cells`, `make compact_handoff`, `make compact_worst_paths` | the derivative's own checks, views and worst paths |
+| `make check_grid`, `make check_grid_bad`, `make compact_check_grid`, `make fine_check_grid` | every supply net in one piece on the grid stage's layout, and the failing case of a strap without vias |
+| `make path_stages`, `make compact_path_stages`, `make fine_path_stages` | the worst paths taken apart stage by stage, with the parasitics of a sign-off run |
+| `make fine_sources` | the fine-zone derivative's sources: revision B's patch, then `eco/fine.patch`, in `build/fine/src` |
+| `make fine_synth` to `make fine_gds`, `make fine_picture_route`, `make fine_picture_congestion` | the fine-zone derivative's flow stages and pictures, as the flow variant `fine` under `build/fine` |
+| `make fine_check_floorplan`, `make fine_pin_order`, `make fine_check_release` and their `_bad` cases | its floorplan check, its pin table against `doc/pin_order.rst`, and its abstract's outline and pins against release 1.0's with the SRAMs left out |
+| `make fine_zone_bad` | the gating bench's `fine_zone` run on the derivative's RTL, and its failure with a window address bit dropped or swapped |
+| `make fine_clock_report`, `make fine_hold_share`, `make fine_banned_cells`, `make fine_handoff`, `make fine_worst_paths` | the fine-zone derivative's own checks, views and worst paths |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs changes.
@@ -284,10 +344,10 @@ kit in `$PDK_ROOT`.
 | `tb/` | self-checking testbench, locked as in release 1.0 |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings and hooks, make targets |
-| `eco/` | kit update, ECO stage and banned-cell check; revision B's patch, mapping and metal-only stage |
+| `eco/` | kit update, ECO stage and banned-cell check; revision B's patch, mapping and metal-only stage; the fine-zone derivative's patch |
 | `tools/` | everything that names the tools |
 | `scripts/` | own checks and generators |
-| `signoff/` | sign-off configurations of the four levels and the locked limits |
+| `signoff/` | sign-off configurations of the five levels and the locked limits |
 | `doc/` | specification, interface, design review, pin order of the block and of the derivative |
 | `runs/` | run table and run records |
 | `tests/` | the extra bench, the gate watch (`tests/gating/`), release 1.0's interface (`tests/reference/`) and bad inputs that the own checks must fail on (`tests/cases/`) |
