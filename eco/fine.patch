@@ -327,7 +327,7 @@ index 5cd27a4..75f863d 100644
        int        corrected;
        int        bend;
 diff --git a/tb/stubcomp_tb_tests.svh b/tb/stubcomp_tb_tests.svh
-index 4525a87..ccc103e 100644
+index 797c38d..88d92cc 100644
 --- a/tb/stubcomp_tb_tests.svh
 +++ b/tb/stubcomp_tb_tests.svh
 @@ -46,20 +46,21 @@
@@ -467,7 +467,7 @@ index 4525a87..ccc103e 100644
            frame.stub[0][lane] = make_stub({6'd50, 2'(lane)}, lane - 8, 1);
          end
        crossing_lengths(frame, lengths);
-@@ -888,13 +891,13 @@
+@@ -926,13 +929,13 @@
        bit [15:0] data;
        $display("CASE table_access");
  
@@ -484,7 +484,7 @@ index 4525a87..ccc103e 100644
        repeat (3)
          check_register(REG_SRAM_DATA, "SRAM_DATA readback");
        check_register(REG_SRAM_ADDR, "SRAM_ADDR after readback");
-@@ -973,7 +976,7 @@
+@@ -1011,7 +1014,7 @@
        // Block enabled, lane 2 enabled: window access to lane 2 is refused
        start_block(8'h04);
        strobe_enable = 0;
@@ -493,7 +493,7 @@ index 4525a87..ccc103e 100644
        write_register(REG_SRAM_DATA, 16'h1234);
        check_register(REG_SRAM_ADDR, "SRAM_ADDR after refused write");
        check_register(REG_SRAM_DATA, "refused SRAM_DATA read");
-@@ -983,7 +986,7 @@
+@@ -1021,7 +1024,7 @@
        check_register(REG_STATUS, "STATUS after clear");
  
        // Lane 3 is disabled, so its table can be loaded
@@ -502,7 +502,7 @@ index 4525a87..ccc103e 100644
        write_register(REG_SRAM_DATA, window_entry(-3, 2, 5, 1));
        check_register(REG_SRAM_ADDR, "SRAM_ADDR after a write to a disabled lane");
        check_register(REG_STATUS, "STATUS after a write to a disabled lane");
-@@ -999,15 +1002,15 @@
+@@ -1037,15 +1040,15 @@
        strobe_enable = 1;
        send_frames(3, 50, 0);
        wait_cycles(30);
@@ -521,7 +521,7 @@ index 4525a87..ccc103e 100644
        check_register(REG_SRAM_DATA, "lane 3 entry 5 took the write");
        write_register(REG_CODE_ADDR, 16'h0043);
        check_register(REG_CODE_DATA, "table 1 entry 3 kept its value");
-@@ -1079,7 +1082,7 @@
+@@ -1117,7 +1120,7 @@
  
      task automatic read_window(int lane, int entry, output bit [15:0] data);
        bit done;
@@ -530,7 +530,7 @@ index 4525a87..ccc103e 100644
        port_transfer(0, REG_SRAM_DATA, 16'h0000, data, done);
        sram_pointer_known = 0;
      endtask
-@@ -1087,7 +1090,7 @@
+@@ -1125,7 +1128,7 @@
      task automatic write_window(int lane, int entry, bit [15:0] value);
        bit [15:0] unused;
        bit        done;
@@ -539,7 +539,7 @@ index 4525a87..ccc103e 100644
        port_transfer(1, REG_SRAM_DATA, value, unused, done);
        model.cfg.window[lane][entry] = value;
        sram_pointer_known = 0;
-@@ -1119,7 +1122,7 @@
+@@ -1157,7 +1160,7 @@
            value = value ^ 16'h3030;
  
          write_register(REG_CONTROL, 16'h0F1E);
@@ -548,7 +548,7 @@ index 4525a87..ccc103e 100644
          transfer_with_core_reset(1, REG_SRAM_DATA, value, delay, data);
          check_register(REG_CONTROL, $sformatf("r4 delay %0d: CONTROL after rst_n", delay));
          read_window(lane, entry, at_entry);
-@@ -1133,6 +1136,10 @@
+@@ -1171,6 +1174,10 @@
          model.cfg.window[lane][entry] = at_entry;
          if (at_zero != zero_entry)
            write_window(0, 0, zero_entry);
@@ -559,7 +559,7 @@ index 4525a87..ccc103e 100644
        end
  
        $display("r4 write outcomes by delay (E entry, 0 lane 0 entry 0, - lost, 2 twice): %s", record.letters);
-@@ -1241,8 +1248,8 @@
+@@ -1279,8 +1286,8 @@
      task automatic check_window_lane(int lane, string what);
        bit done;
        bit [15:0] data;
@@ -570,7 +570,7 @@ index 4525a87..ccc103e 100644
        for (int entry = 0; entry < WINDOW_ENTRIES; entry++)
          check_register(REG_SRAM_DATA, $sformatf("%s, lane %0d entry %0d", what, lane, entry));
        sram_pointer_known = 0;
-@@ -1257,8 +1264,9 @@
+@@ -1295,8 +1302,9 @@
        set_thresholds(40);
  
        // Lane 6 fully loaded for the sweeps and the readback
@@ -582,7 +582,7 @@ index 4525a87..ccc103e 100644
        for (int entry = 0; entry < WINDOW_ENTRIES; entry += 37)
          add_usable(6, entry);
  
-@@ -1550,7 +1558,7 @@
+@@ -1588,7 +1596,7 @@
        // Lane 2 is stopped, so its table takes new entries while others run
        for (int zone = 30; zone < 32; zone++)
          for (int width = 0; width < 8; width++)
@@ -591,7 +591,7 @@ index 4525a87..ccc103e 100644
        check_register(REG_STATUS, "no access error for a stopped lane");
        change_lanes(8'hFF);
        wait_cycles(3 * FRAME_CYCLES);
-@@ -1653,10 +1661,10 @@
+@@ -1691,10 +1699,10 @@
  
        // Zone 34: byte 1 bad, byte 0 bad, both bad, and two flips in one byte
        for (int lane = 0; lane < LANES; lane++) begin
@@ -606,7 +606,7 @@ index 4525a87..ccc103e 100644
        end
  
        // A frame with exactly 5 parity drops and no overflow
-@@ -1704,7 +1712,7 @@
+@@ -1742,7 +1750,7 @@
        $display("CASE parity_with_overflow");
        for (int lane = 0; lane < LANES; lane++)
          for (int width = 0; width < 3; width++)

@@ -822,6 +822,43 @@
       stop_block();
     endtask
 
+    // Thresholds and override written while the block waits for the strobe
+    // are used from crossing 0 of the frame that the strobe starts
+    task automatic case_budget_wait_change();
+      int values [MAX_TABLES];
+      int tables [CROSSINGS];
+      int base;
+      $display("CASE budget_wait_change");
+      foreach (values[i])
+        values[i] = 0;
+      set_threshold_list(values);
+
+      for (int round = 0; round < 2; round++) begin
+        clk_step();
+        strobe_enable = 0;
+        write_register(REG_CONTROL, 16'hFF01);
+        wait_cycles(30);
+        if (round == 0) begin
+          foreach (values[i])
+            values[i] = 16'hFFFF;
+          set_threshold_list(values);
+        end else begin
+          write_register(REG_CONTROL, {8'hFF, 3'b000, 3'(num_tables - 1), 1'b1, 1'b1});
+        end
+        wait_cycles(6 * FRAME_CYCLES);
+        base = headers.size();
+        stimulus.push_back(crossing_frame(0, 7, 1));
+        strobe_phase  = 0;
+        strobe_enable = 1;
+        stop_block();
+        foreach (tables[x])
+          tables[x] = (round == 0) ? 0 : num_tables - 1;
+        expect_tables(base, tables, (round == 0) ? "thresholds written while waiting"
+                                                 : "override written while waiting");
+      end
+      write_register(REG_CONTROL, 16'hFF00);
+    endtask
+
     task automatic test_budget();
       setup_standard_windows(30, 2, 4, 0);
       load_falling_tables();
@@ -835,6 +872,7 @@
       case_budget_gap();
       case_budget_running_change();
       case_budget_long_words();
+      case_budget_wait_change();
       check_counters("budget");
     endtask
 
