@@ -164,7 +164,7 @@ CODE_DATA access, block enabled or running     as above
 SRAM_DATA access right after a lane is         the access reaches the SRAM after any
 disabled                                       stub in flight has read its entry
 THRESHOLDi or CONTROL.override/table write     used from the first table choice made
-while running                                  after the write, one crossing ahead of
+while running or waiting                       after the write, one crossing ahead of
                                                its use; which crossing first uses it is
                                                free within four crossings
 CONTROL.lane enable change while running       applies to stubs from a cycle within

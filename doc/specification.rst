@@ -377,7 +377,11 @@ selects table NUM_TABLES - 1).
 Thus the table for crossing ``n + 1`` accounts for the length of every word
 encoded in the frame up to crossing ``n - 1``. The choice is registered in
 one of two slots, selected by the crossing's parity, so a gap between frames
-(section 3.9) never shifts the choice by a crossing. The thresholds are sampled
+(section 3.9) never shifts the choice by a crossing. While the block waits
+for the strobe, both slots are loaded in every cycle from the third cycle
+after its last cycle in RUN, so crossings 0 and 1 of the next frame use
+the thresholds and override as they stand when the strobe arrives. The
+thresholds are sampled
 at budget stage 2 and the override at stage 3, one crossing ahead of the
 choice's use (section 4.3).
 

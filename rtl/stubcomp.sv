@@ -134,6 +134,7 @@ module stubcomp
   logic                         running;
   logic                         waiting;
   logic                         start;
+  logic                         reload;
 
   stubcomp_reg_port u_reg_port (
     .reg_clk    (reg_clk),
@@ -216,7 +217,8 @@ module stubcomp
     .busy         (busy),
     .running      (running),
     .waiting      (waiting),
-    .start        (start)
+    .start        (start),
+    .reload       (reload)
   );
 
   assign block_busy = busy | enable;
@@ -380,6 +382,7 @@ module stubcomp
     .override       (override),
     .override_table (override_table),
     .start          (start),
+    .reload         (reload),
     .sel_table      (sel_table),
     .en_table       (en_table),
     .en_tag         (en_tag)

@@ -23,6 +23,7 @@ module stubcomp_budget
   /* verilator lint_on SYMRSVDWORD */
   input  logic [2:0]                    override_table,
   input  logic                          start,
+  input  logic                          reload,
   output logic [2:0]                    sel_table,
   output logic [2:0]                    en_table,
   output cycle_tag_t                    en_tag
@@ -121,7 +122,8 @@ module stubcomp_budget
 
   // Crossing x sets the table of crossing x + 2. For x of 6 and 7 that is a
   // crossing of the next frame, whose fill is 0. Outside the end of a
-  // crossing the compare also sees a fill of 0, which is what start loads.
+  // crossing the compare also sees a fill of 0, which is what start and the
+  // reload while waiting load.
   assign counted       = s1_last & ~(s1_crossing[2] & s1_crossing[1]);
   assign fill_part     = (counted && s1_crossing != 3'd0) ? fill : '0;
   assign crossing_part = counted ? FILL_BITS'(crossing_length) : '0;
@@ -192,7 +194,7 @@ module stubcomp_budget
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
-    end else if (start) begin
+    end else if (start || reload) begin
       slot[0] <= choice;
       slot[1] <= choice;
     end else if (s2_last) begin

@@ -16,7 +16,8 @@ module stubcomp_sequencer
   output logic       busy,
   output logic       running,
   output logic       waiting,
-  output logic       start
+  output logic       start,
+  output logic       reload
 );
 
   logic       strobe_in;
@@ -30,6 +31,7 @@ module stubcomp_sequencer
   logic       realign;
   cycle_tag_t sram_tag;
   cycle_tag_t so_tag;
+  logic [1:0] running_history;
 
   // ---------------------------------------------------------------------------
   // Strobe input register
@@ -98,6 +100,19 @@ module stubcomp_sequencer
       running <= enable & ~realign;
     end
   end
+
+  // Table choice while waiting. A frame that ends in WAIT still reads its
+  // crossing 7 slot at RQ for two more cycles, so the reload starts once the
+  // last running cycle is two cycles old.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_history <= 2'b00;
+    end else begin
+      running_history <= {running_history[0], running};
+    end
+  end
+
+  assign reload = waiting & ~running_history[0] & ~running_history[1];
 
   // ---------------------------------------------------------------------------
   // Phase, crossing and frame count
