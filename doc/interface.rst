@@ -65,8 +65,12 @@ The port is a four-phase handshake.
 
 The master must not change ``reg_write``, ``reg_addr`` or ``reg_wdata`` while
 ``reg_req`` or ``reg_ack`` is high. An access takes from 4 to
-12 ``reg_clk`` cycles from request to acknowledge; the order of events
-between domains is free within the handshake.
+12 ``reg_clk`` cycles from request to acknowledge, counted from the
+``reg_clk`` edge after which ``reg_req`` is high to the edge that raises
+``reg_ack``, and ``reg_ack`` falls 4 to 12 ``reg_clk`` cycles after
+``reg_req`` falls, counted the same way. In the block ``reg_ack`` rises
+after 4 cycles and falls after 4 or 5. The order of events between domains
+is free within the handshake.
 
 4 Registers
 ===========
@@ -160,9 +164,14 @@ counter clear in the cycle of an increment     the counter holds that cycle's in
 STATUS write 1 in the cycle an error is set    the error stays set
 SRAM_DATA access, lane enabled, block enabled  no effect, read data 0, address not
 or running                                     incremented, STATUS.access_error set
-CODE_DATA access, block enabled or running     as above
+CODE_DATA access, block enabled or running     as above, at any CODE_ADDR
 SRAM_DATA access right after a lane is         the access reaches the SRAM after any
-disabled                                       stub in flight has read its entry
+disabled                                       stub in flight has read its entry; a frame
+                                               does not say which table coded it, so
+                                               software that rewrites a lane's table
+                                               while running has the receiver take the
+                                               new table while the lane is disabled,
+                                               before it enables the lane again
 THRESHOLDi or CONTROL.override/table write     used from the first table choice made
 while running or waiting                       after the write, one crossing ahead of
                                                its use; which crossing first uses it is
@@ -181,7 +190,11 @@ rst_n during an access                         the access completes at its own r
 reg_rst_n during an access                     reg_ack stays low; the access may already
                                                have taken effect in the core, in full;
                                                a request held past the release is
-                                               served again after it
+                                               served again after it, so an SRAM_DATA
+                                               or CODE_DATA access may have moved its
+                                               address by 0, 1 or 2; software writes
+                                               SRAM_ADDR or CODE_ADDR again before it
+                                               repeats the access
 access in the first cycle after rst_n ends     served normally
 access in the first reg_clk cycle after        served normally
 reg_rst_n ends

@@ -297,8 +297,9 @@ encoded, so it adds nothing to the encoded fill (section 3.6).
 There are NUM_TABLES code tables (2 to 8, set to 2, section 8).
 Each holds 32 symbol entries, indexed by the symbol, and one escape
 codeword. An entry holds a code value in bits 11:0, right-aligned, and its
-length in bits 15:12. Lengths 1 to 12 are valid. A symbol entry of length 0
-(or a reserved length of 13 to 15) marks a symbol that is always escaped.
+length in bits 15:12. Lengths 1 to 12 are valid. Value bits above the
+length are ignored. A symbol entry of length 0 (or a reserved length of 13
+to 15) marks a symbol that is always escaped.
 The escape codeword has the same format; a reserved length is sent as 12
 bits. The codes of a table together with its escape codeword must form a
 prefix-free set; a table whose escape codeword has length 0 must have every
@@ -330,9 +331,12 @@ always escaped. The escape carries the full magnitude ``m`` of the
 re-quantized bend, whether the window or the entry caused it, so the decoder
 needs no window to read it.
 
-The level code follows the level coding of the H.264 CAVLC encoder
+The level code is modelled on the level coding of the H.264 CAVLC encoder
 (ITU-T H.264, section 9.2.2): a bounded unary prefix and a suffix of the
-lane's current suffix length ``sl`` (0 to 3). With ``k = m >> sl``:
+lane's current suffix length ``sl`` (0 to 3). Unlike the standard's, it
+carries no sign, since the sign is sent apart, its prefix stops at eight
+zeros, and the suffix length changes only by section 3.5. With
+``k = m >> sl``:
 
 * for ``k < 8`` it is ``k`` zeros, a one, and the ``sl`` low bits of ``m``
   (``k + 1 + sl`` bits, at most 11);
@@ -350,8 +354,9 @@ a 6-bit length.
 -----------------
 
 Each lane keeps its own suffix length. It is 0 in the first two crossings of
-every frame, also after crossings that took no stubs. For crossing ``x`` of a frame (``x`` = 0 to 7) and ``x >= 1``,
-the suffix length of crossing ``x + 1`` is
+every frame and changes only by the rule below, so a crossing without a kept
+escape word leaves it as it is. For crossing ``x`` of a frame (``x`` = 0 to
+7) and ``x >= 1``, the suffix length of crossing ``x + 1`` is
 
 * ``min(sl(x) + 1, 3)`` when the lane has a kept escape word in crossing
   ``x - 1`` whose magnitude exceeds ``3 << sl(x)``,
