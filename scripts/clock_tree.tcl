@@ -114,15 +114,17 @@ foreach corner [dict keys $corners] {
 }
 
 # Clock gates
-# Each gate's registers are found through the buffers on its output, and the
-# gate's distance to their centre shows whether it was placed by them.
+# Each gate's registers are found through the buffers and inverters on its
+# output, and the gate's distance to their centre shows whether it was placed
+# by them. The tree builder may build a branch of inverter pairs.
 proc gated_pins {pin} {
   set found {}
   foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
     set cell [get_cells -of_objects $load]
+    set master [get_property $cell ref_name]
     if {[get_property $load is_register_clock]} {
       lappend found $load
-    } elseif {[string match sg13g2_buf* [get_property $cell ref_name]]} {
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
       set found [concat $found [gated_pins [get_pins -of_objects $cell -filter "direction == output"]]]
     }
   }
@@ -152,7 +154,7 @@ foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
     [arrival [get_pins $gate/CLK] clk slow]]
 }
 
-set buffers [get_cells -quiet -filter "ref_name =~ sg13g2_buf*" *]
+set buffers [concat [get_cells -quiet -filter "ref_name =~ sg13g2_buf*" *] [get_cells -quiet -filter "ref_name =~ sg13g2_inv*" *]]
 set tree_buffers [lmap cell $buffers {
   set output [get_pins -of_objects $cell -filter "direction == output"]
   if {![llength [get_property $output clocks]]} continue
@@ -164,7 +166,7 @@ puts $handle "Clock arrivals in ns, rising edge, midway between early and late"
 puts $handle ""
 puts $handle [join $lines \n]
 puts $handle ""
-puts $handle "Clock tree: [llength $tree_buffers] buffers, [llength $gates] clock gates driving $gated register and SRAM clock pins"
+puts $handle "Clock tree: [llength $tree_buffers] buffers and inverters, [llength $gates] clock gates driving $gated register and SRAM clock pins"
 puts $handle ""
 puts $handle "Clock gates: registers driven, placement in um, Manhattan distance to the registers' centre, clk arrival at the gate (slow)"
 puts $handle ""
