@@ -15,7 +15,8 @@ all: place
 -include flow/flow.mk
 -include eco/kit.mk
 -include eco/eco.mk
--include eco/metal.mk
+-include eco/sources.mk
+-include flow/revision.mk
 -include flow/compact.mk
 -include flow/fine.mk
 -include tools/sim.mk
@@ -72,7 +73,7 @@ scan_trace_spare_bad: $(SCAN_NETLIST)
 # placement with its checks, equivalence and early sign-off, then the own
 # simulations and the hold share on the placed design, each with its bad case
 ci: check_commands
-	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-metal ci-compact ci-fine
+	$(MAKE) --no-print-directory ci-signoff ci-flow ci-own ci-eco ci-revision ci-compact ci-fine
 
 # The open tools, the kit and the flow that the targets call; the tools
 # layer checks its own commands (check_tools)
@@ -130,7 +131,7 @@ LEVELS            = stubcomp stubcomp_eco stubcomp_metal stubcomp_compact stubco
 LEVEL_REPORTS     = $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
 RECORD_RERUN      = $(BUILD)/record_rerun.txt
 
-signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_feeds fine_sources fine_gds fine_feeds
+signoff: gds feeds eco_kit eco_gds metal_sources revision_gds compact_gds compact_feeds fine_sources fine_gds fine_feeds
 	set -o pipefail; status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & frozen=$$!; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
@@ -175,16 +176,15 @@ signoff: gds feeds eco_kit eco_gds metal_sources metal_gds compact_gds compact_f
 	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_ECO)/stubcomp.lef \
 	  ABSTRACT_DEF=$(ECO_FINAL_DEF) || status=1; \
 	echo "own checks of stubcomp_metal"; \
-	python3 scripts/check_floorplan.py $(METAL_FINAL_DEF) flow/config.mk || status=1; \
-	$(MAKE) --no-print-directory hold_share HOLD_DESIGN=$(METAL_FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory clock_report_metal || status=1; \
-	$(MAKE) --no-print-directory scan_sim SCAN_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory xsim_netlist RESET_NETLIST=$(METAL_FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory banned_cells ECO_NETLIST=$(METAL_FINAL_NETLIST) ECO_DEF=$(METAL_FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory mask_diff metal_map_bad || status=1; \
-	$(MAKE) --no-print-directory handoff_metal || status=1; \
-	$(MAKE) --no-print-directory check_release ABSTRACT_LEF=$(HANDOFF_METAL)/stubcomp.lef \
-	  ABSTRACT_DEF=$(METAL_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory revision_check_grid || status=1; \
+	$(MAKE) --no-print-directory revision_check_floorplan REVISION_DEF=$(REVISION_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory revision_feeds || status=1; \
+	$(MAKE) --no-print-directory revision_hold_share || status=1; \
+	$(MAKE) --no-print-directory revision_clock_report || status=1; \
+	$(MAKE) --no-print-directory revision_scan_sim SCAN_NETLIST=$(REVISION_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory revision_xsim_netlist RESET_NETLIST=$(REVISION_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory revision_banned_cells || status=1; \
+	$(MAKE) --no-print-directory revision_check_release || status=1; \
 	echo "own checks of stubcomp_compact"; \
 	$(MAKE) --no-print-directory compact_check_grid compact_check_grid_bad || status=1; \
 	$(MAKE) --no-print-directory compact_check_floorplan COMPACT_DEF=$(COMPACT_FINAL_DEF) || status=1; \

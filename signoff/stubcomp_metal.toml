@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # stubcomp_metal.toml
-# Sign-off configuration of revision B, a metal-only ECO
+# Sign-off configuration of revision B
 # ------------------------------------------------------------------------------
 
 include = ["signoff/stubcomp.limits.toml", "signoff/stubcomp.feeds.toml", "signoff/stubcomp.common.toml",
@@ -15,16 +15,16 @@ patience = 2
 design = "build/metal/src/design.json"
 
 [files]
-synth = "build/metal/synth/stubcomp.v"
-def   = "build/flow/results/ihp-sg13g2/stubcomp/metal/6_final.def"
-gds   = "build/flow/results/ihp-sg13g2/stubcomp/metal/6_final.gds"
+synth = "build/revision/synth/stubcomp.v"
+def   = "build/revision/results/ihp-sg13g2/stubcomp/revision/6_final.def"
+gds   = "build/revision/results/ihp-sg13g2/stubcomp/revision/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 
-# Production wafers carry the kit update, so revision B is timed with its
-# extraction rules (make eco_kit), as the kit-update ECO is
+# Production wafers carry the kit update, so revision B is laid out and timed
+# with its extraction rules (make eco_kit), as the kit-update ECO is
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -45,9 +45,9 @@ rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
 # ------------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/results/ihp-sg13g2/stubcomp/eco/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "revision B rewires existing and spare cells of the kit-update ECO's final layout, so only metal and via masks change"
+start  = "build/flow/results/ihp-sg13g2/stubcomp/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "revision B is laid out anew in the block's floorplan as a drop-in replacement, so its ports, pins and outline are the block's"
 
 # ------------------------------------------------------------------------------
 # Extra bench
