@@ -111,8 +111,8 @@ Address  Name            Access  Content
 THRESHOLDi has address 0x08 + i, so THRESHOLD1 is at 0x09. The counters
 are 16 bits and saturate at 0xFFFF. A write of any value clears a counter.
 
-Revision B, a metal-only change of release 1.2, differs in the registers
-listed below and nowhere else.
+Revision B differs from the block in the registers listed below and
+nowhere else.
 
 ===========  =============  ==========================================
 Address      Name           Revision B

@@ -925,6 +925,15 @@ cycle's increment (0 to 8) modulo 2^16: an increment of 8 at 0xFFF9 gives
 clear in the cycle of a wrap gives that increment, and a read in that cycle
 returns the value before it.
 
+Revision B is laid out from its patched RTL in the block's floorplan, with
+the kit update from synthesis on (``flow/revision.mk``), because the table
+choice fix of section 3.6 changes the base layers of every level. The
+outline, pins, pin order, SRAM placement, grid and spare clusters are the
+block's, so it is a drop-in replacement for the block and for the kit-update
+ECO. The metal-only procedure of section 9.2 built revision B on the
+kit-update ECO's layout up to release 1.4 (commit 0c57bcb), where its
+scripts run.
+
 10 Compact derivative
 =====================
 
