@@ -68,6 +68,11 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 27   0c57bcb     compact, whole sign-off    +0.523    0.00      +0.058     n/a       0 (d)     64.8% of the L core
 27   0c57bcb     fine, whole sign-off       +0.229    0.00      +0.042     n/a       0 (d)     61.8% of the L core
 28   0c57bcb     all five, stopped (l)      n/a       n/a       n/a        n/a       open (l)  as run 27
+29   24eca04     GDS, slack checks          +1.008    0.00      +0.055     n/a       not run   49.3% of the L core
+29   24eca04     ECO, slack checks          +0.630    0.00      +0.057     n/a       not run   49.4% of the L core
+29   24eca04     revision B, slack checks   +0.801    0.00      +0.063     n/a       not run   49.3% of the L core
+29   24eca04     compact, slack checks      +0.191    0.00      +0.048     n/a       not run   64.7% of the L core
+29   24eca04     fine, slack checks         +0.670    0.00      +0.050     n/a       not run   61.7% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -136,3 +141,8 @@ checkouts. Run 27 signed off four levels and lost revision B's run to the
 out-of-memory killer; run 28, at two threads a level, was stopped with the
 extra DRC rules of three levels still running. Release 1.4 is not yet
 signed off as a whole.
+
+Run 29 is the working build of the table choice fix: every level laid out
+again, revision B now in the block's floorplan with the kit update from
+synthesis on, and the sign-off's slack, electrical and clock checks on
+each final layout.
