@@ -73,6 +73,11 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 29   24eca04     revision B, slack checks   +0.801    0.00      +0.063     n/a       not run   49.3% of the L core
 29   24eca04     compact, slack checks      +0.191    0.00      +0.048     n/a       not run   64.7% of the L core
 29   24eca04     fine, slack checks         +0.670    0.00      +0.050     n/a       not run   61.7% of the L core
+30   ad4129b     GDS, whole sign-off        +1.008    0.00      +0.055     n/a       0 (d)     49.3% of the L core
+30   ad4129b     ECO, whole sign-off        +0.630    0.00      +0.057     n/a       0 (d)     49.4% of the L core
+30   ad4129b     revision B, sign-off       +0.801    0.00      +0.063     n/a       0 (d)     49.3% of the L core
+30   ad4129b     compact, whole sign-off    +0.191    0.00      +0.048     n/a       0 (d)     64.7% of the L core
+30   ad4129b     fine, whole sign-off       +0.670    0.00      +0.050     n/a       0 (d)     61.7% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -80,7 +85,7 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (c) Global-route edges above the adjusted capacity, each with free tracks
     left; no edge is short of tracks, and the router ended with no violation.
 (d) The kit deck with the extra rules, run to the end (run records 08, 14,
-    17, 18, 21 and 24).
+    17, 18, 21, 24, 27 and 30).
 (e) Density rules only, on the layout of run 08 (run record 09).
 (f) Density rules only, with the denser fill; each failing window reaches
     into the notch (run record 10).
@@ -146,3 +151,6 @@ Run 29 is the working build of the table choice fix: every level laid out
 again, revision B now in the block's floorplan with the kit update from
 synthesis on, and the sign-off's slack, electrical and clock checks on
 each final layout.
+
+Run 30 signed off the five levels of release 1.5 (commit ad4129b) from one
+clean checkout, with final DEFs equal to run 29's.
