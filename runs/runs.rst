@@ -78,6 +78,11 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 30   ad4129b     revision B, sign-off       +0.801    0.00      +0.063     n/a       0 (d)     49.3% of the L core
 30   ad4129b     compact, whole sign-off    +0.191    0.00      +0.048     n/a       0 (d)     64.7% of the L core
 30   ad4129b     fine, whole sign-off       +0.670    0.00      +0.050     n/a       0 (d)     61.7% of the L core
+31   ad4129b     release, block             +1.008    0.00      +0.055     n/a       0 (h)     49.3% of the L core
+31   ad4129b     release, ECO level         +0.630    0.00      +0.057     n/a       0 (h)     49.4% of the L core
+31   ad4129b     release, revision B        +0.801    0.00      +0.063     n/a       0 (h)     49.3% of the L core
+31   ad4129b     release, compact           +0.191    0.00      +0.048     n/a       0 (h)     64.7% of the L core
+31   ad4129b     release, fine              +0.670    0.00      +0.050     n/a       0 (h)     61.7% of the L core
 ===  ==========  =========================  ========  ========  =========  ========  ========  ============================
 
 (a) Router's check only; the kit deck was not run.
@@ -92,7 +97,7 @@ Run  Commit      Stage reached              WNS (ns)  TNS (ns)  Hold (ns)  Overf
 (g) Every part of the kit deck found nothing but the latch-up part, which
     was stopped by the command's time-out (run records 11 and 12).
 (h) The kit deck without its extra rules, as a release run of over 10,000
-    cells runs it (run records 15, 19, 22 and 25).
+    cells runs it (run records 15, 19, 22, 25 and 31).
 (i) The flow's own timing after placement, ideal clocks.
 (j) The working tree between commits 6f36c62 and f7e5fa6, with the
     settings that run record 26 gives for the layout.
@@ -153,4 +158,5 @@ synthesis on, and the sign-off's slack, electrical and clock checks on
 each final layout.
 
 Run 30 signed off the five levels of release 1.5 (commit ad4129b) from one
-clean checkout, with final DEFs equal to run 29's.
+clean checkout, with final DEFs equal to run 29's, and run 31 passed their
+release runs; commit ad4129b is release 1.5.
