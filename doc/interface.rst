@@ -69,8 +69,9 @@ The master must not change ``reg_write``, ``reg_addr`` or ``reg_wdata`` while
 ``reg_clk`` edge after which ``reg_req`` is high to the edge that raises
 ``reg_ack``, and ``reg_ack`` falls 4 to 12 ``reg_clk`` cycles after
 ``reg_req`` falls, counted the same way. In the block ``reg_ack`` rises
-after 4 cycles and falls after 4 or 5. The order of events between domains
-is free within the handshake.
+after 4 cycles, or after 5 or 6 for a request raised in the first two
+``reg_clk`` cycles after ``reg_rst_n`` ends, and falls after 4 or 5. The
+order of events between domains is free within the handshake.
 
 4 Registers
 ===========
